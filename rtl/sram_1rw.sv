@@ -1,0 +1,44 @@
+// Single-port SRAM wrapper over the kit's macros
+module sram_1rw #(
+  parameter int WORDS = 256,
+  parameter int BITS = 128,
+  localparam int ADDR_BITS = $clog2(WORDS)
+) (
+  input  logic                 clk,
+  input  logic                 ce,
+  input  logic                 we,
+  input  logic [ADDR_BITS-1:0] addr,
+  input  logic [BITS-1:0]      wdata,
+  output logic [BITS-1:0]      rdata
+);
+
+  if (WORDS == 128 && BITS == 64) begin : g_128x64
+    fakeram7_128x64 u_macro (
+      .clk    (clk),
+      .ce_in  (ce),
+      .we_in  (we),
+      .addr_in(addr),
+      .wd_in  (wdata),
+      .rd_out (rdata)
+    );
+  end else if (WORDS == 256 && BITS == 32) begin : g_256x32
+    fakeram7_256x32 u_macro (
+      .clk    (clk),
+      .ce_in  (ce),
+      .we_in  (we),
+      .addr_in(addr),
+      .wd_in  (wdata),
+      .rd_out (rdata)
+    );
+  end else if (WORDS == 256 && BITS == 128) begin : g_256x128
+    fakeram_256x128 u_macro (
+      .clk    (clk),
+      .ce_in  (ce),
+      .we_in  (we),
+      .addr_in(addr),
+      .wd_in  (wdata),
+      .rd_out (rdata)
+    );
+  end
+
+endmodule
