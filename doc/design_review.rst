@@ -1,0 +1,150 @@
+=========================
+Rajang-PCON design review
+=========================
+
+Before design work the plan was given, with the requirements, to reviewers who had no part in it.
+They worked concrete cases through it and recomputed its budgets, and reported only faults they could
+show with a failing case. Findings DR1 to DR14 came from that review. A second review of the plan
+later worked four more cases, R2-1 to R2-4, all of which held for the plan as it then stood. Every
+fix below is in the specification, and each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - The packer made one word every core cycle while the encoder takes 0.606 words per ns. The
+       8-entry DP crossing overflowed about 20 core cycles after start, and fill blocks from the
+       encoder broke the MTP frame.
+     - serious
+     - Slot decisions only with a credit from the synchronized read pointer. DP crossing of 16
+       entries. The encoder owns the MTP frame and sends a stuff word and a sticky underflow flag
+       when the crossing is empty, never an extra block.
+     - test=workload, test=half
+   * - DR2
+     - A data island of up to 10 packets arrives at two words per cycle, and one 32-bit port must
+       also feed the secondary-data slots. 35 to 45 words were left unwritten.
+     - serious
+     - A 32-word staging FIFO in flops ahead of the 256x32, ECC bytes dropped, deframer writes
+       first, whole packets read into registers before their first slot, islands limited to 8
+       packets.
+     - test=islands
+   * - DR3
+     - The core switched to half rate while FRL still ran at 12 Gbps filled the FRL crossing in about
+       90 ns, and nothing realigned the stream. A long dp reset backed the pacer up into the FRL
+       crossing.
+     - serious
+     - A fixed rate-switch order, sticky crossing flags, resync at the next superblock after an
+       overflow, and whole lines discarded while the DP side is blocked.
+     - test=rate_switch, test=resets
+   * - DR4
+     - At half rate a core reset cleared the FRL crossing's read side 15 ns before the frl side
+       cleared its write pointer, so the core read 15 entries of an 8-entry FIFO. A pulse shorter
+       than a frl_clk period was never seen by the frl side.
+     - serious
+     - A reset handshake on each crossing. Each side stays blocked until it has seen the other side
+       clear its pointer.
+     - test=resets
+   * - DR5
+     - The configuration toggle and the destination's copy both reset to 0, so whether a core reset
+       reloaded the configuration depended on whether the write count was odd.
+     - serious
+     - Each group is sent again whenever either end of its link leaves reset, and a cfg reset sends
+       the defaults. Waiting for a transfer in flight was later replaced (R2-1).
+     - test=resets, tests/regs
+   * - DR6
+     - In shift the taps were undefined, so the muxes' flops had no clock. In full and half the scan
+       ports had no delay and the scan inputs reached flops unconstrained.
+     - serious
+     - The four taps are defined in every mode and the mux flops are not scanned. A generated clock
+       at each scan clock mux, and scan_in and scan_out gated by test_mode.
+     - sign-off early and full runs in all three modes, scan shift simulation
+   * - DR7
+     - RVT muxes (156 ps) and a tree to 1,100 dp registers reached 347.5 ps of the 350 ps insertion
+       budget, and 1,500 registers 359 ps.
+     - serious
+     - LVT muxes and frl and dp trees (266 ps in the same case). The dp mux sits at the middle of the
+       dp registers with the dp tap pins above it.
+     - insertion-delay script on the clock-tree and routed databases, both functional modes
+   * - DR8
+     - After uncertainty, OCV and the scan flop, a 1.0 ns stage keeps 710 to 780 ps at SS, which is
+       about 16 RVT levels and not the plan's 25.
+     - serious
+     - LVT as base threshold voltage, SLVT only where needed within 32%. Stages within 18 NAND-class
+       or 12 XOR levels, the pacer loop with parallel candidates, the RS evaluation cone pipelined.
+     - placed timing at SS within 5% of the period, SLVT count at each synthesis
+   * - DR9
+     - Clock trees, hold at the 740 macro inputs and scan hold add 5,000 to 7,000 cells, so an
+       outline sized from synthesis lands near 60%. The south macro row needs 196 um.
+     - moderate
+     - The logic aims at about 44,000 cells, the outline is sized from the placed area after the
+       clock tree and hold repair, and the floorplan checks the macro row's width.
+     - utilization script on the routed database, cell count by unit
+   * - DR10
+     - At RS_PARALLEL = 6 the codeword buffer deadline leaves 21 cycles for four key-equation
+       solutions of about 5 cycles each, and a read-out at a fixed lag overtakes the search.
+     - moderate
+     - The read-out is paced by the search position, the solver takes one codeword per cycle, and
+       the bound L + ceil(1020 / P) <= 191 is shown for P = 6 to 12.
+     - tests/rs_dec at P = 6, 8 and 12
+   * - DR11
+     - Counting only the characters of character blocks, a correct design reads 47.9 Gbps.
+     - moderate
+     - The figure counts all 2,044 characters of each superblock delivered in full.
+     - test=workload, against the goal of 48.0
+   * - DR12
+     - At a line start, reads issued two cycles ahead of need returned the previous line's pixels.
+     - moderate
+     - The prefetcher reads only written words, the pacer decides on words already in the prefetch
+       queue, and the write-to-read latency is stated.
+     - test=workload, test=half (first words of every line)
+   * - DR13
+     - A select rising at 0.05 ns and falling at 2.7 ns gave a 0.1 ns low pulse at the clock mux
+       output.
+     - moderate
+     - A side that has started finishes enabling before it can stop (chain 00, 10, 11, 01, 00), and
+       starts only when both stages of the other side are 0.
+     - tests/clk_mux
+   * - DR14
+     - A new slot range taken over in the middle of an MTP made the sink drop the words in the new
+       slots.
+     - moderate
+     - Range and X.Y are double-buffered and applied at an MTP boundary after a trigger, with an
+       applied status.
+     - test=alloc
+   * - R2-1
+     - With no HDMI source frl_clk is stopped, so the defaults' transfer to the frl domain never
+       completes. A later write that waits for it never gets its acknowledge, and the port hangs.
+     - serious
+     - Writes are acknowledged at once. Transfers go from a snapshot, a changed group is sent again
+       with its newest values, counter reads return cfg-side copies, and STATUS shows what is
+       outstanding.
+     - tests/regs, test=cases
+   * - R2-2
+     - With the stream stopped after power-up, the line buffer fills and backs FRL data up into the
+       crossing, which overflows again and again. No whole frame is seen, so the timing needed to
+       start the stream is never measured.
+     - serious
+     - Whole lines and whole secondary-data packets are discarded whenever the stream is stopped or
+       the DP side is blocked, resuming at a line start.
+     - test=cases
+   * - R2-3
+     - A codeword with three errors, whose locator has no roots, shows as bad only at the end of the
+       search, after most of the block has been delivered. A wrong packet length then misparses the
+       following data.
+     - serious
+     - The key-equation solver tests correctability before the read-out, a bad block is never
+       delivered, and the next block carries resync.
+     - test=rs_errors
+   * - R2-4
+     - A DP reset while a new range is written but not triggered either applies the untriggered
+       range at the encoder or waits for a trigger nobody sends.
+     - moderate
+     - Only the packer holds the allocation, and a DP reset does not touch it. A core reset reloads
+       the last applied copy in mode "now", and untriggered values stay pending.
+     - test=cases
