@@ -1,0 +1,4 @@
+rtl/enc_scrambler.sv
+rtl/enc_gearbox.sv
+rtl/encoder.sv
+tests/encoder/tb_encoder.sv
