@@ -1,0 +1,28 @@
+# Commands and options of the synthesis, layout, simulation and equivalence tools.
+# The Makefile and the flow name only the variables below.
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) --run-record $(1).run.json tools/synth.tcl
+
+# Layout: the router takes OpenROAD's command line and Tcl
+LAYOUT := laypnr
+LAYOUT_FLAGS := -exit -no_splash -threads $(THREADS)
+LAYOUT_RUN = $(LAYOUT) $(LAYOUT_FLAGS) $(1)
+
+# OpenROAD itself, for pictures and for checks that read a layout as DEF
+OPENROAD := openroad
+OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash -threads $(THREADS) $(1)
+
+# Simulator
+SIM := poppy
+SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_RUN = $(EQUIV) --config $(1)
+
+# Command templates for scripts/run_unit_tests.sh ({files}, {top}, {args} are filled in per run)
+UNIT_SIM_CMD := $(SIM) sim -f {files} --top {top} --seed 1 {args}
