@@ -1,0 +1,28 @@
+# Floorplan
+
+# Core of 1.6:1, long side east-west, at 54% utilization of cells and macros. The cell area is taken
+# after the scan swap and grown by what placement repair adds, as measured on the last placed run.
+export CORE_UTILIZATION := 54
+export CORE_ASPECT_RATIO := 0.625
+export PLACE_AREA_GROWTH := 1.04
+export CORE_MARGIN := 2.16
+
+# Macro keep-out: rows are cut this far around every macro, and the placer keeps out of it
+export MACRO_ROWS_HALO_X := 2.16
+export MACRO_ROWS_HALO_Y := 2.16
+
+# South row of macros, west to east: FRL receive keeps the first stretch, then the codeword buffers,
+# the RS decoder's channel, the 256x32, the deframer's channel and the two bank pairs with a channel
+# inside each pair. Widths in um.
+export MACRO_WEST_SPACE := 16.2
+export RS_CHANNEL := 18.36
+export DEFRAMER_CHANNEL := 18.36
+export BANK_CHANNEL := 18.36
+export MACRO_EAST_SPACE_MIN := 16.2
+
+# Taps every 25 um, as on the platform
+export TAPCELL_DISTANCE := 25
+
+# Flops left out of scan: synchronizer first stages (the glitch-free mux and reset synchronizer flops
+# have an asynchronous set or reset and no scan twin)
+export SCAN_EXCLUDE := */stage1_q*

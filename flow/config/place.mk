@@ -1,0 +1,13 @@
+# Placement
+
+export PLACE_DENSITY := 0.66
+export PLACE_SEED := 1
+
+# Eight scan chains, stitched by location after the first global placement
+export SCAN_CHAINS := 8
+
+# Setup repair aims this far past zero slack, in ps, for the wires and tree still to come
+export SETUP_SLACK_MARGIN := 20
+
+# Paths listed in the placed-timing report
+export REPORT_PATHS := 20

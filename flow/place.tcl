@@ -1,0 +1,101 @@
+# Placement: a first spread, scan chains, the dp clock mux, timing-driven placement and repair
+source $::env(FLOW_DIR)/setup.tcl
+set db [ord::get_db]
+
+# First spread by wire length, for the chains and the dp mux to go by
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Clock pins and the dp mux
+# Each clock pin moves above the middle of its domain's registers. The dp mux and its scan mux sit at
+# the middle of the dp registers, with the dp tap pins right above, so that the tree from the pins
+# stays within the 350 ps insertion limit (DR7).
+array set sum_x {}
+array set sum_y {}
+array set count {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set domain [clock_domain [$clock getNet]]
+    if {$domain eq ""} continue
+    lassign [$inst getLocation] x y
+    if {![info exists count($domain)]} {
+        set sum_x($domain) 0.0
+        set sum_y($domain) 0.0
+        set count($domain) 0
+    }
+    set sum_x($domain) [expr {$sum_x($domain) + $x}]
+    set sum_y($domain) [expr {$sum_y($domain) + $y}]
+    incr count($domain)
+}
+proc domain_middle {domain} {
+    list [expr {$::sum_x($domain) / $::count($domain)}] [expr {$::sum_y($domain) / $::count($domain)}]
+}
+
+# The nearest row with room for the mux cells, on that row's sites
+set width 0
+set cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clk_rst/u_dp_(mux|scan)/} [inst_name $inst]]} continue
+    lappend cells $inst
+    incr width [[$inst getMaster] getWidth]
+}
+lassign [domain_middle dp] target_x target_y
+set best ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set row_x [expr {min(max($target_x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($row_x - $target_x) + abs([$box yMin] - $target_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+        set mux_x $row_x
+    }
+}
+set site_width [[$best getSite] getWidth]
+set row_x0 [[$best getBBox] xMin]
+set mux_x [expr {$row_x0 + round(($mux_x - $row_x0) / $site_width) * $site_width}]
+set mux_y [[$best getBBox] yMin]
+set x $mux_x
+foreach inst $cells {
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x $mux_y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+puts [format "dp clock mux at (%.1f, %.1f) um" [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+
+set dp_x [expr {($mux_x + $x) / 2.0 / $dbu}]
+place_clock_pins {dp_clk_full dp_clk_half} $dp_x
+place_clock_pins frl_clk [expr {[lindex [domain_middle frl] 0] / $dbu}]
+place_clock_pins {core_clk_full core_clk_half} [expr {[lindex [domain_middle core] 0] / $dbu}]
+place_clock_pins cfg_clk [expr {[lindex [domain_middle cfg] 0] / $dbu}]
+
+# Timing-driven placement from the first spread
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+check_constrained global_placement
+
+# Port buffers and repair at the slow corner
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# The dp mux cells were held through global placement; legalization may now nudge them off taps
+foreach inst $cells {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
+# Supplies of the placed cells
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(STAGE_DIR)/grid_$net.rpt
+}
+
+# Placed timing
+estimate_parasitics -placement
+report_stage_timing
+write_stage
