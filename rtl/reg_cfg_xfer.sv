@@ -1,0 +1,105 @@
+// One configuration channel from the register block to a destination domain.
+// A start loads the snapshot and raises the request; the destination takes the snapshot
+// when it sees the request, and acknowledges once its own logic reports the new value
+// applied. The request drops on the acknowledge and the channel is idle again when the
+// acknowledge has dropped too (four-phase). A reset handshake on the link aborts the
+// transfer in flight and clears both halves.
+module reg_cfg_xfer #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             cfg_clk,
+  input  logic             cfg_rst_n,
+  input  logic             cfg_blocked,
+  input  logic             cfg_start,
+  input  logic [WIDTH-1:0] cfg_data,
+  output logic             cfg_idle,
+  output logic             cfg_done,
+  output logic             cfg_abort,
+  output logic [WIDTH-1:0] cfg_snapshot,
+  input  logic             dest_clk,
+  input  logic             dest_rst_n,
+  input  logic             dest_blocked,
+  input  logic             dest_applied,
+  output logic [WIDTH-1:0] dest_data,
+  output logic             dest_load
+);
+
+  logic             req_q;
+  logic             ack_q;
+  logic             ack_sync;
+  logic             req_sync;
+  logic             taken_q;
+  logic [WIDTH-1:0] snapshot_q;
+  logic [WIDTH-1:0] data_q;
+  logic             load_q;
+
+  // Register side
+  sync2 u_ack_sync (
+    .clk  (cfg_clk),
+    .rst_n(cfg_rst_n & ~cfg_blocked),
+    .d    (ack_q),
+    .q    (ack_sync)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      req_q <= 1'b0;
+    end else if (cfg_blocked) begin
+      req_q <= 1'b0;
+    end else if (cfg_start) begin
+      req_q <= 1'b1;
+    end else if (ack_sync) begin
+      req_q <= 1'b0;
+    end
+  end
+
+  // The snapshot has no reset: a reset must never change it under a destination
+  // that may still be taking it.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_start) begin
+      snapshot_q <= cfg_data;
+    end
+  end
+
+  assign cfg_idle = ~req_q & ~ack_sync & ~cfg_blocked;
+  assign cfg_done = req_q & ack_sync;
+  assign cfg_abort = req_q & ~ack_sync & cfg_blocked;
+  assign cfg_snapshot = snapshot_q;
+
+  // Destination side
+  sync2 u_req_sync (
+    .clk  (dest_clk),
+    .rst_n(dest_rst_n & ~dest_blocked),
+    .d    (req_q),
+    .q    (req_sync)
+  );
+
+  always_ff @(posedge dest_clk) begin
+    if (!dest_rst_n) begin
+      ack_q <= 1'b0;
+      taken_q <= 1'b0;
+      load_q <= 1'b0;
+      data_q <= RESET_VALUE;
+    end else begin
+      load_q <= 1'b0;
+      if (dest_blocked) begin
+        ack_q <= 1'b0;
+        taken_q <= 1'b0;
+      end else if (req_sync && !ack_q && !taken_q) begin
+        taken_q <= 1'b1;
+        load_q <= 1'b1;
+        data_q <= snapshot_q;
+      end else if (taken_q && dest_applied) begin
+        taken_q <= 1'b0;
+        ack_q <= 1'b1;
+      end else if (!req_sync) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  assign dest_data = data_q;
+  assign dest_load = load_q;
+
+endmodule
