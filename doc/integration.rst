@@ -158,8 +158,8 @@ Scan
      - shift clock of every chain
 
 There are eight chains, chain i from scan_in[i] to scan_out[i], and none crosses a clock domain.
-Chains 0 to 3 are in the core domain, 4 and 5 in the frl domain, 6 in the dp domain and 7 in the cfg
-domain. The delivered netlist holds the chains' order and lengths. Hold the four reset pins high while
+Chain 0 is in the cfg domain, chains 1 to 4 in the core domain, 5 in the dp domain and 6 and 7 in the
+frl domain. The delivered netlist holds the chains' order and lengths. Hold the four reset pins high while
 shifting. The glitch-free muxes' flops and the reset synchronizers are not scanned. The block's
 constraints and sign-off cover scan shift only, so capture cycles are not timed by them.
 

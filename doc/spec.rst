@@ -1381,27 +1381,28 @@ hold at FF, so the flow may use the kit's delay cells there.
 
    * - chains
      - domain
-     - registers (estimate)
-     - length each (estimate)
-   * - 0 to 3
-     - core_clk
-     - 7,000
-     - 1,750
-   * - 4 and 5
-     - frl_clk
-     - 2,000
-     - 1,000
-   * - 6
-     - dp_clk
-     - 1,300
-     - 1,300
-   * - 7
+     - registers
+     - length each
+   * - 0
      - cfg_clk
-     - 700
-     - 700
+     - 656
+     - 656
+   * - 1 to 4
+     - core_clk
+     - 9,854
+     - 2,463 or 2,464
+   * - 5
+     - dp_clk
+     - 1,119
+     - 1,119
+   * - 6 and 7
+     - frl_clk
+     - 3,092
+     - 1,546
 
-The estimates come from the unit sizes. The lengths are fixed at synthesis from the measured counts,
-and the longest chain sets the shift time, about 17.5 us at 100 MHz. scan_in[i] enters chain i
+The figures are those of the placed design of the first full-size placement (14,721 scan flops).
+The flow stitches the domains in this order and splits each domain's flops evenly. The longest chain
+sets the shift time, about 24.6 us at 100 MHz. scan_in[i] enters chain i
 through an AND2 with test_mode (``u_scan_in_and_<i>``), and scan_out[i] leaves through another
 (``u_scan_out_and_<i>``), so both carry constants in the functional modes.
 
