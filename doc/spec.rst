@@ -552,7 +552,8 @@ its BLANKs with HSYNC set. A frame starts at the first line whose LINE_START BLA
 after a line without it. Lines with video are active, and the first active line after a frame
 start is marked frame_start. Islands may appear between any two packets. At most 8 ISLAND packets
 may follow one another (one data island), and after them at least 64 words of other packets must
-come (this design's own limit, which sizes the staging FIFO).
+come (this design's own limit, which sizes the staging FIFO). A VIDEO header with n = 0 or n over 16,
+and any packet whose payload runs past word 250 of its block, is a parse error.
 
 At each frame start the deframer latches the timing of the frame that just ended: h_total,
 h_active and h_sync of its last active line, v_total (lines in the frame), v_active (lines with
@@ -658,7 +659,10 @@ range with start > end also counts as no slots. Its average allocation is X.Y sl
 in 6 bits and Y in 8 bits (256ths). In each MTP the packer adds Y to an 8-bit accumulator frac and
 allows N = X + carry slots, where carry is the accumulator's carry out. The first N slots of the
 range in that MTP are eligible for payload (N capped at the range's size), and the rest of the range
-carries stuff. An eligible slot carries a payload word when one is ready and stuff otherwise.
+carries stuff. An eligible slot carries a payload word when one is ready and stuff otherwise. The
+accumulator restarts at 0 whenever an allocation takes effect, so the MTP in which a new X.Y
+applies allows X + carry(0 + Y) slots, and the sequence of N that follows is fixed by X.Y alone.
+For example, X.Y = 20.64 (Y = 64/256) gives N = 20, 20, 20, 21 and repeats.
 
 A new range and X.Y come from the register block with a mode. In mode "at boundary" the packer
 applies them at its next MTP start (slot 1) and then reports them applied. In mode "now" (the
