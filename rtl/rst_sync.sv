@@ -32,7 +32,21 @@ module rst_sync (
     .QN    (stage2_qn)
   );
 
-  // The tester drives reset straight from the pin in scan mode
-  assign rst_sync_n = test_mode ? rst_pin_n : stage2_qn;
+  // The tester drives reset straight from the pin in scan mode. The bypass is built from cells, so
+  // that synthesis cannot add a term that joins the pin to the domain in the functional modes.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(rst_pin_n),
+    .A2(test_mode),
+    .B1(stage2_qn),
+    .B2(test_mode_n),
+    .Y (rst_sync_n)
+  );
 
 endmodule
