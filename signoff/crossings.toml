@@ -1,0 +1,115 @@
+# Clock-domain crossings and structure allowances of rajang_pcon
+
+# FIFO pointers and reset handshakes
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frl_fifo.u_wr_pointer.gray", "u_frl_fifo.u_rd_pointer.gray"]
+reason = "Gray-coded write and read pointers of the FRL crossing, each through a two-flop synchronizer in the clock of the side that reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dp_fifo.u_wr_pointer.gray", "u_dp_fifo.u_rd_pointer.gray"]
+reason = "Gray-coded write and read pointers of the DP crossing, each through a two-flop synchronizer in the clock of the side that reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frl_fifo.u_wr_handshake.local_req", "u_frl_fifo.u_wr_handshake.local_ack", "u_frl_fifo.u_rd_handshake.local_req", "u_frl_fifo.u_rd_handshake.local_ack", "u_dp_fifo.u_wr_handshake.local_req", "u_dp_fifo.u_wr_handshake.local_ack", "u_dp_fifo.u_rd_handshake.local_req", "u_dp_fifo.u_rd_handshake.local_ack"]
+reason = "Request and acknowledge of the reset handshake between the two sides of each FIFO crossing, levels that change only after the far side has answered, each through a two-flop synchronizer"
+
+# Register block links, events and status levels
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_frl_link.cfg_req_q", "u_regs.u_frl_link.cfg_ack_q", "u_regs.u_frl_link.dest_req_q", "u_regs.u_frl_link.dest_ack_q", "u_regs.u_core_link.cfg_req_q", "u_regs.u_core_link.cfg_ack_q", "u_regs.u_core_link.dest_req_q", "u_regs.u_core_link.dest_ack_q", "u_regs.u_dp_link.cfg_req_q", "u_regs.u_dp_link.cfg_ack_q", "u_regs.u_dp_link.dest_req_q", "u_regs.u_dp_link.dest_ack_q"]
+reason = "Request and acknowledge of the reset link between the register block and each destination domain, levels through a two-flop synchronizer on the far side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_frl_events.toggle_q", "u_regs.u_core_events.toggle_q", "u_regs.u_dp_events.toggle_q", "u_regs.u_frl_events.seen_q", "u_regs.u_core_events.seen_q", "u_regs.u_dp_events.seen_q"]
+reason = "Event toggles into the register block and the seen copies returned to each source. A toggle flips once per event and waits until its seen copy has come back, and each level crosses through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.frl_locked_q", "u_regs.timing_match_q", "u_clk_rst.u_core_mux.u_b_stage2", "u_clk_rst.u_dp_mux.u_b_stage2"]
+to = ["u_regs.u_level_sync.stage1_q"]
+reason = "Status levels registered in their own clock (FRL lock, timing match, and the half-rate tap's enable stage of each clock mux, read as clk_is_half), through a two-flop synchronizer in cfg_clk"
+
+# Configuration and counter-copy handshakes, cleared by the reset link
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_frl_xfer.req_q", "u_regs.u_frl_xfer.ack_q", "u_regs.u_frl_snapshot.req_q", "u_regs.u_frl_snapshot.ack_q"]
+gated_by = ["u_regs.u_frl_link.dest_req_q", "u_regs.u_frl_link.dest_ack_q", "u_regs.u_frl_link.u_to_dest.stage2_q", "u_regs.u_frl_link.cfg_req_q", "u_regs.u_frl_link.cfg_ack_q", "u_regs.u_frl_link.u_to_cfg.stage2_q"]
+reason = "Four-phase request and acknowledge of the frl configuration transfer and counter copy, each through a two-flop synchronizer that the frl reset link clears while its own side is blocked"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core_xfer.req_q", "u_regs.u_core_xfer.ack_q", "u_regs.u_alloc_xfer.req_q", "u_regs.u_alloc_xfer.ack_q", "u_regs.u_core_snapshot.req_q", "u_regs.u_core_snapshot.ack_q"]
+gated_by = ["u_regs.u_core_link.dest_req_q", "u_regs.u_core_link.dest_ack_q", "u_regs.u_core_link.u_to_dest.stage2_q", "u_regs.u_core_link.cfg_req_q", "u_regs.u_core_link.cfg_ack_q", "u_regs.u_core_link.u_to_cfg.stage2_q"]
+reason = "Four-phase request and acknowledge of the core configuration and allocation transfers and the core counter copy, each through a two-flop synchronizer that the core reset link clears while its own side is blocked"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_dp_xfer.req_q", "u_regs.u_dp_xfer.ack_q", "u_regs.u_dp_snapshot.req_q", "u_regs.u_dp_snapshot.ack_q"]
+gated_by = ["u_regs.u_dp_link.dest_req_q", "u_regs.u_dp_link.dest_ack_q", "u_regs.u_dp_link.u_to_dest.stage2_q", "u_regs.u_dp_link.cfg_req_q", "u_regs.u_dp_link.cfg_ack_q", "u_regs.u_dp_link.u_to_cfg.stage2_q"]
+reason = "Four-phase request and acknowledge of the dp configuration transfer and counter copy, each through a two-flop synchronizer that the dp reset link clears while its own side is blocked"
+
+# Data held while a handshake settles
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frl_fifo.g_entry*.word"]
+reason = "FRL crossing entries, written in frl_clk and read in core_clk only at an index behind the synchronized write pointer, so an entry stays unchanged from the pointer's arrival until it has been read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dp_fifo.g_entry*.word"]
+reason = "DP crossing words, written in core_clk and loaded into the dp_clk head register only at an index behind the synchronized write pointer, so a word stays unchanged from the pointer's arrival until it has been loaded"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_frl_xfer.snapshot_q", "u_regs.u_core_xfer.snapshot_q", "u_regs.u_alloc_xfer.snapshot_q", "u_regs.u_dp_xfer.snapshot_q"]
+reason = "Configuration snapshots, loaded in cfg_clk as the request rises and held until the acknowledge returns. The destination copies a snapshot when it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_frl_snapshot.hold_q", "u_regs.u_core_snapshot.hold_q", "u_regs.u_dp_snapshot.hold_q"]
+reason = "Counter and measurement hold registers, loaded in their own clock as the acknowledge rises and held until the next request. The register block copies one when it sees the synchronized acknowledge"
+
+# Reset pins
+
+[[crossing]]
+scheme = "reset"
+from = ["frl_rst_n", "core_rst_n", "dp_rst_n", "cfg_rst_n"]
+to = ["u_clk_rst.u_frl_rst.u_stage*", "u_clk_rst.u_core_rst.u_stage*", "u_clk_rst.u_dp_rst.u_stage*", "u_clk_rst.u_cfg_rst.u_stage*"]
+modes = ["full", "half"]
+reason = "Reset pin into its domain's reset synchronizer, which sets both stages at once and releases the domain two clock edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "dp_rst_n"]
+to = ["u_clk_rst.u_core_mux.u_*_stage*", "u_clk_rst.u_dp_mux.u_*_stage*"]
+modes = ["full", "half"]
+reason = "Reset pin into the enable stages of its glitch-free clock mux, which it clears and sets asynchronously so that the full-rate tap runs during reset. With the select at full rate the stages already hold their reset values, so the release changes nothing. A release with the select at half rate starts an ordinary switch through the interlock"
+
+# Glitch-free clock muxes
+
+[[crossing]]
+scheme = "other"
+from = ["core_clk_sel", "dp_clk_sel"]
+to = ["u_clk_rst.u_core_mux.u_*_stage1", "u_clk_rst.u_dp_mux.u_*_stage1"]
+reason = "Clock select into the first enable stage of each side of its glitch-free mux, in that side's own tap. The stage samples the select combined with the other side's two enable stages, so a side starts only when the other has stopped, and this first stage also feeds the other side. The check cannot take that structure for a synchronizer, so it is listed and not verified"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_rst.u_core_mux.u_a_stage*", "u_clk_rst.u_core_mux.u_b_stage*", "u_clk_rst.u_dp_mux.u_a_stage*", "u_clk_rst.u_dp_mux.u_b_stage*"]
+to = ["u_clk_rst.u_core_mux.u_*_stage1", "u_clk_rst.u_dp_mux.u_*_stage1"]
+reason = "Interlock of each glitch-free mux: each side's first enable stage samples both stages of the other side in its own tap, and the second stage resynchronizes it before it drives the clock gate. Each chain moves one bit per edge, so the sampled pair never glitches. The check cannot take that structure for a synchronizer, so it is listed and not verified"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "No writable register has a field above bit 15 (ALLOC_APPLIED, the only register with fields there, is read-only), so writes ignore the upper half of the write data"
