@@ -2,11 +2,15 @@
 # Tool commands live in tools/tools.mk and the flow's settings, by stage, in flow/config/.
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/config/common.mk
 include flow/config/synth.mk
 include flow/config/floorplan.mk
 include flow/config/pdn.mk
 include flow/config/place.mk
+include flow/config/cts.mk
+include flow/config/route.mk
+include flow/config/finish.mk
 
 export NUM_CORES := $(THREADS)
 export FLOW_DIR := $(CURDIR)/flow
@@ -19,36 +23,52 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wil
 export RTL_FILES
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place cts route eco final
 
-.PHONY: all $(STAGES) check_floorplan check_floorplan_case early clean_flow FORCE
+.PHONY: all $(STAGES) check_floorplan check_floorplan_case equiv equiv_case early clean_flow FORCE
 all: place check_floorplan
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).gds
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes, not their dates: inputs.sha holds their sums
 # and the tool's version, and is rewritten only when one of them differs.
 INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
                 flow/config/common.mk flow/config/synth.mk
-INPUTS_floorplan := $(BUILD)/synth/$(DESIGN).v $(CONSTRAINTS) tools/tools.mk flow/config/common.mk \
-                    flow/config/floorplan.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
-INPUTS_pdn := $(BUILD)/floorplan/$(DESIGN).odb $(CONSTRAINTS) tools/tools.mk flow/config/common.mk \
-              flow/config/pdn.mk flow/setup.tcl flow/pdn.tcl
-INPUTS_place := $(BUILD)/pdn/$(DESIGN).odb $(CONSTRAINTS) tools/tools.mk flow/config/common.mk \
-                flow/config/place.mk flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+LAYOUT_INPUTS := $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl flow/config/common.mk flow/setup.tcl
+INPUTS_floorplan := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_INPUTS) flow/config/floorplan.mk flow/floorplan.tcl \
+                    flow/scan_swap.tcl
+INPUTS_pdn := $(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/pdn.mk flow/pdn.tcl
+INPUTS_place := $(BUILD)/pdn/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/place.mk flow/place.tcl \
+                flow/scan_stitch.tcl
+INPUTS_cts := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/cts.tcl
+INPUTS_route := $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/route.tcl
+INPUTS_eco := $(BUILD)/route/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/eco.tcl
+INPUTS_final := $(BUILD)/eco/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/finish.mk flow/finish.tcl
 
 VERSION_synth := $(SYNTH) --version
 VERSION_floorplan := $(LAYOUT) --version
 VERSION_pdn := $(LAYOUT) --version
 VERSION_place := $(LAYOUT) --version
+VERSION_cts := $(LAYOUT) --version
+VERSION_route := $(LAYOUT) --version
+VERSION_eco := $(LAYOUT) --version
+VERSION_final := $(LAYOUT) --version
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -60,7 +80,7 @@ define run_stage
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(2) > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(@D)/$(1).time
 endef
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
@@ -78,6 +98,116 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/pdn/$(DESIGN).odb \
 		$(call LAYOUT_RUN,flow/place.tcl))
 
+# From the clock tree on, setup and hold are timed at the slow and fast corners
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/place/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+		$(call LAYOUT_RUN,flow/cts.tcl))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/cts/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+		$(call LAYOUT_RUN,flow/route.tcl))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/route/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+		$(call LAYOUT_RUN,flow/eco.tcl))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call run_stage,final,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/eco/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+		$(call LAYOUT_RUN,flow/finish.tcl))
+
+# The layout with the cells' own layouts merged in, for sign-off's decks
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/def2gds.py
+	$(call run_stage,gds,$(call KLAYOUT_RUN,scripts/def2gds.py) -rd def_file=$(BUILD)/final/$(DESIGN).def \
+		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+		-rd cell_gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd out_file=$@)
+
+# Hand-off views of the final layout: abstract, timing model of each corner, constraints of each mode,
+# netlist, parasitics and GDS
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+MODES := full half shift
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+              $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+              $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
+VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb $(LAYOUT_INPUTS) flow/views.tcl
+VIEW_RUN = STAGE_DIR=$(VIEWS) STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW=$(1) VIEW_FILE=$@ $(2) \
+           $(call LAYOUT_RUN,flow/views.tcl)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# The timing models are written from constraints without driving cells
+$(VIEWS)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(call run_stage,lef,$(call VIEW_RUN,lef))
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEWS)/constraints/full.sdc $(VIEWS)/constraints/common.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,lib_$*,$(call VIEW_RUN,lib,CORNERS=$* SDC_FILE=$(VIEWS)/constraints/full.sdc \
+		SPEF_FILE=$(BUILD)/final/$(DESIGN).spef))
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,sdc_$*,$(call VIEW_RUN,sdc,SDC_FILE=constraints/$*.sdc))
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/%: $(BUILD)/final/% $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A small picture of the layout
+.PHONY: picture
+picture: runs/$(DESIGN).png
+
+runs/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds scripts/picture.py
+	@mkdir -p $(@D)
+	$(call KLAYOUT_RUN,scripts/picture.py) -rd gds_file=$< -rd out_file=$@
+
+# Targets that sign-off does not measure, held to the final layout: utilization, outline, SLVT share and
+# pin sides, and the insertion delay and skew of each clock domain in every mode (skew at both corners
+# in full, where the functional and scan clocks share their trees)
+TARGET_RUNS := full:slow half:slow full:fast shift:slow
+CLOCK_TARGETS = MODE=$(1) CORNER=$(2) DEF=$(3) SPEF=$(4) CONSTRAINTS_DIR=constraints \
+                $(call OPENROAD_TCL,scripts/clock_targets.tcl)
+
+.PHONY: targets targets_cases
+targets: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/targets
+	@failed=0; \
+	$(call OPENROAD_PYTHON,scripts/layout_targets.py) $(BUILD)/final/$(DESIGN).def > $(BUILD)/targets/layout.log 2>&1 \
+		|| failed=1; \
+	grep -E '^(PASS|FAIL) ' $(BUILD)/targets/layout.log; \
+	for run in $(TARGET_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; log=$(BUILD)/targets/clock_$${mode}_$${corner}.log; \
+		$(call CLOCK_TARGETS,$$mode,$$corner,$(BUILD)/final/$(DESIGN).def,$(BUILD)/final/$(DESIGN).spef) \
+			> $$log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL) ' $$log | sed "s/^/$$mode $$corner: /"; \
+	done; \
+	exit $$failed
+
+# Each target script seen to fail on a bad input of tests/cases, on every fault planted there
+targets_cases: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/targets
+	@if $(call OPENROAD_PYTHON,scripts/layout_targets.py) tests/cases/layout_targets/bad_layout.def \
+		> $(BUILD)/targets/layout_case.log 2>&1; then echo "layout_targets passed a bad layout"; exit 1; fi
+	@while read -r target; do \
+		grep -q "^FAIL  $$target:" $(BUILD)/targets/layout_case.log || \
+		{ echo "layout_targets missed the fault in: $$target"; exit 1; }; \
+	done < tests/cases/layout_targets/expected_failures.txt
+	@echo "layout_targets failed the bad layout on every planted fault"
+	@STAGE_DIR=$(BUILD)/targets STAGE_DB=$(BUILD)/final/$(DESIGN).odb CASE_DEF=$(BUILD)/targets/late_clocks.def \
+		$(call LAYOUT_RUN,tests/cases/clock_targets/late_clocks.tcl) > $(BUILD)/targets/late_clocks.log 2>&1
+	@if $(call CLOCK_TARGETS,full,slow,$(BUILD)/targets/late_clocks.def,) > $(BUILD)/targets/clock_case.log 2>&1; then \
+		echo "clock_targets passed a bad layout"; exit 1; fi
+	@while read -r target; do \
+		grep -q "^FAIL  $${target%% *} .* $${target#* }" $(BUILD)/targets/clock_case.log || \
+		{ echo "clock_targets missed the fault in: $$target"; exit 1; }; \
+	done < tests/cases/clock_targets/expected_failures.txt
+	@echo "clock_targets failed the bad layout on every planted fault"
+
 # Floorplan and scan targets held against the placed design, and the check seen to fail on a bad case
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(call OPENROAD_PYTHON,scripts/check_floorplan.py) $(BUILD)/place/$(DESIGN).def
@@ -93,9 +223,20 @@ check_floorplan_case:
 	done < tests/cases/floorplan/expected_failures.txt
 	@echo "check_floorplan failed the bad placement on every planted fault"
 
+# Equivalence of the placed netlist with the RTL, and the check seen to fail on a copy with one gate changed
+equiv: $(BUILD)/place/$(DESIGN).odb
+	@$(call EQUIV_CHECK,place,$(BUILD)/place/$(DESIGN).v)
+
+equiv_case: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/equiv
+	@python3 tests/cases/equiv/swap_gate.py $(BUILD)/place/$(DESIGN).v $(BUILD)/equiv/$(DESIGN)_swapped.v 'u_regs/rdata_q[0]'
+	@$(call EQUIV_CHECK_FAILS,case,$(BUILD)/equiv/$(DESIGN)_swapped.v)
+
 # Constraints and taps of the placed design, in all three modes
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
 clean_flow:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
+include tests/tests.mk
+include tests/dft.mk

@@ -12,10 +12,12 @@ set_clock_uncertainty -setup 60 [get_clocks core_clk_half]
 set_clock_uncertainty -setup 48 [get_clocks dp_clk_full]
 set_clock_uncertainty -setup 96 [get_clocks dp_clk_half]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk_full core_clk_half dp_clk_full dp_clk_half}]
-# Both taps of a mux stop at its output: the mode's own clock takes over there in full and half, and in
-# shift the scan clock muxes pass scan_clk instead.
-set_sense -type clock -stop_propagation -clocks [get_clocks {core_clk_full core_clk_half}] [get_pins u_clk_rst/u_core_mux/u_or/Y]
-set_sense -type clock -stop_propagation -clocks [get_clocks {dp_clk_full dp_clk_half}] [get_pins u_clk_rst/u_dp_mux/u_or/Y]
+# Both taps of a mux stop behind the scan clock mux that follows it: the mode's own clock, generated at
+# the glitch-free mux output, takes over in full and half, and in shift the scan clock muxes pass
+# scan_clk instead. A stop at the glitch-free mux output itself would leave the generated clocks without
+# a path from their masters, and so without the mux's delay in their latency.
+set_sense -type clock -stop_propagation -clocks [get_clocks {core_clk_full core_clk_half}] [get_pins u_clk_rst/u_core_scan/u_mux/Y]
+set_sense -type clock -stop_propagation -clocks [get_clocks {dp_clk_full dp_clk_half}] [get_pins u_clk_rst/u_dp_scan/u_mux/Y]
 
 # Glitch-free mux interlock
 # Each side of a mux samples the other side's enable stages through its own two-flop synchronizer, so the

@@ -1,4 +1,4 @@
-# Placement: a first spread, scan chains, the dp clock mux, timing-driven placement and repair
+# Placement: a first spread, scan chains, the clock muxes, timing-driven placement and repair
 source $::env(FLOW_DIR)/setup.tcl
 set db [ord::get_db]
 
@@ -7,10 +7,11 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
-# Clock pins and the dp mux
-# Each clock pin moves above the middle of its domain's registers. The dp mux and its scan mux sit at
-# the middle of the dp registers, with the dp tap pins right above, so that the tree from the pins
-# stays within the 350 ps insertion limit (DR7).
+# Clock pins and clock muxes
+# Each clock pin moves above the middle of its domain's registers. The frl, core and dp muxes (the
+# glitch-free mux and the scan clock mux behind it) sit at the middle of their domain's registers, with
+# the tap pins right above, so that no tree starts at the edge of its domain: the frl and dp trees from
+# the pins stay within the 350 ps insertion limit (DR7).
 array set sum_x {}
 array set sum_y {}
 array set count {}
@@ -33,44 +34,50 @@ proc domain_middle {domain} {
     list [expr {$::sum_x($domain) / $::count($domain)}] [expr {$::sum_y($domain) / $::count($domain)}]
 }
 
-# The nearest row with room for the mux cells, on that row's sites
-set width 0
-set cells {}
-foreach inst [$block getInsts] {
-    if {![regexp {^u_clk_rst/u_dp_(mux|scan)/} [inst_name $inst]]} continue
-    lappend cells $inst
-    incr width [[$inst getMaster] getWidth]
-}
-lassign [domain_middle dp] target_x target_y
-set best ""
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] - [$box xMin] < $width} continue
-    set row_x [expr {min(max($target_x, [$box xMin]), [$box xMax] - $width)}]
-    set distance [expr {abs($row_x - $target_x) + abs([$box yMin] - $target_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-        set best $row
-        set best_distance $distance
-        set mux_x $row_x
+# The mux cells of a domain side by side in the nearest row with room, on that row's sites, held there
+# through global placement; returns the middle x of the cells in um
+set mux_cells {}
+proc place_clock_mux {domain} {
+    set block $::block
+    set width 0
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^u_clk_rst/u_${domain}_(mux|scan)/" [inst_name $inst]]} continue
+        lappend cells $inst
+        incr width [[$inst getMaster] getWidth]
     }
+    lassign [domain_middle $domain] target_x target_y
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < $width} continue
+        set row_x [expr {min(max($target_x, [$box xMin]), [$box xMax] - $width)}]
+        set distance [expr {abs($row_x - $target_x) + abs([$box yMin] - $target_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+            set mux_x $row_x
+        }
+    }
+    set site_width [[$best getSite] getWidth]
+    set row_x0 [[$best getBBox] xMin]
+    set mux_x [expr {$row_x0 + round(($mux_x - $row_x0) / $site_width) * $site_width}]
+    set mux_y [[$best getBBox] yMin]
+    set x $mux_x
+    foreach inst $cells {
+        $inst setOrient [$best getOrient]
+        $inst setLocation $x $mux_y
+        $inst setPlacementStatus FIRM
+        lappend ::mux_cells $inst
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    puts [format "%s clock mux at (%.1f, %.1f) um" $domain [expr {$mux_x / double($::dbu)}] [expr {$mux_y / double($::dbu)}]]
+    expr {($mux_x + $x) / 2.0 / $::dbu}
 }
-set site_width [[$best getSite] getWidth]
-set row_x0 [[$best getBBox] xMin]
-set mux_x [expr {$row_x0 + round(($mux_x - $row_x0) / $site_width) * $site_width}]
-set mux_y [[$best getBBox] yMin]
-set x $mux_x
-foreach inst $cells {
-    $inst setOrient [$best getOrient]
-    $inst setLocation $x $mux_y
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
-}
-puts [format "dp clock mux at (%.1f, %.1f) um" [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
 
-set dp_x [expr {($mux_x + $x) / 2.0 / $dbu}]
-place_clock_pins {dp_clk_full dp_clk_half} $dp_x
-place_clock_pins frl_clk [expr {[lindex [domain_middle frl] 0] / $dbu}]
-place_clock_pins {core_clk_full core_clk_half} [expr {[lindex [domain_middle core] 0] / $dbu}]
+place_clock_pins {dp_clk_full dp_clk_half} [place_clock_mux dp]
+place_clock_pins frl_clk [place_clock_mux frl]
+place_clock_pins {core_clk_full core_clk_half} [place_clock_mux core]
 place_clock_pins cfg_clk [expr {[lindex [domain_middle cfg] 0] / $dbu}]
 
 # Timing-driven placement from the first spread
@@ -80,11 +87,17 @@ check_constrained global_placement
 # Port buffers and repair at the slow corner
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out the scan outputs, which case analysis holds at 0 in the functional modes
+foreach port [get_ports {scan_out[*]}] {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name scan_out_buffer -net_name scan_out_net
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-# The dp mux cells were held through global placement; legalization may now nudge them off taps
-foreach inst $cells {
+# The mux cells were held through global placement; legalization may now nudge them off taps
+foreach inst $mux_cells {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -99,3 +112,6 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_stage_timing
 write_stage
+
+# Netlist for the equivalence check, without the physical-only taps
+write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(STAGE_DIR)/$::env(DESIGN_NAME).v

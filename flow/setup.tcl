@@ -1,13 +1,26 @@
 # Libraries, design and constraints, read at the start of every layout stage
 set design $::env(DESIGN_NAME)
 set stage_dir $::env(STAGE_DIR)
+source $::env(LAYOUT_HOOKS)
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# The slow corner alone, or the corners that CORNERS names
+set corner_libraries {slow WC_LIB_FILES typical TC_LIB_FILES fast BC_LIB_FILES}
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([dict get $corner_libraries $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    set libraries [expr {[info exists ::env(CORNERS)] ? [dict get $corner_libraries $::env(CORNERS)] : "LIB_FILES"}]
+    foreach lib $::env($libraries) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(STAGE_DB)]} {
@@ -49,6 +62,19 @@ proc read_sdc_strict {file} {
 }
 read_sdc_strict $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+
+# Stages after the clock tree set clock_tree_built before this file, so that port budgets count from
+# the tree's mean arrival and the clocks are propagated
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold is repaired and reported against the least input delay of all modes: shift budgets the FRL inputs
+# from 0 ps over the same tree, where full and half give them 50 ps. For the flow's timing alone, never
+# for a written view.
+proc hold_budgets_of_all_modes {} {
+    set_input_delay {*}[at_mean_arrival frl_clk] -min 0 [get_ports {frl_rx_data[*] frl_rx_valid[*]}]
+}
 
 # Scan flops may be sized; everything else barred in synthesis stays barred
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
@@ -113,31 +139,34 @@ proc write_stage {} {
     write_def $::env(STAGE_DIR)/$::env(DESIGN_NAME).def
 }
 
-# Setup slack by path group (each capturing clock, and the bounded crossings), failing endpoints by
-# unit, the share of SLVT cells, and the worst paths of each group
+# Setup and hold slack by path group (each capturing clock, and the bounded crossings), failing endpoints
+# by unit, the share of SLVT cells, and the worst paths of each group
 proc report_stage_timing {} {
     set report [open $::env(STAGE_DIR)/timing_summary.rpt w]
-    puts $report [format "%-14s %10s %12s %8s" group "WNS (ps)" "TNS (ps)" failing]
-    set worst_ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    set failing_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
     set units {}
-    foreach end $worst_ends {
-        set group [$end path_group_name]
-        set total 0.0
-        set count 0
-        foreach failing $failing_ends {
-            if {[$failing path_group_name] ne $group} continue
-            set total [expr {$total + [sta::time_sta_ui [$failing slack]]}]
-            incr count
-            set name [get_full_name [$failing endpoint]]
-            set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
-            dict incr units [list $group $unit]
+    foreach {check delay} {setup max hold min} {
+        puts $report [format "%-6s %-14s %10s %12s %8s" $check group "WNS (ps)" "TNS (ps)" failing]
+        set worst_ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        set failing_ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        foreach end $worst_ends {
+            set group [$end path_group_name]
+            set total 0.0
+            set count 0
+            foreach failing $failing_ends {
+                if {[$failing path_group_name] ne $group} continue
+                set total [expr {$total + [sta::time_sta_ui [$failing slack]]}]
+                incr count
+                set name [get_full_name [$failing endpoint]]
+                set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
+                dict incr units [list $check $group $unit]
+            }
+            puts $report [format "%-6s %-14s %10.1f %12.1f %8d" $check $group [sta::time_sta_ui [$end slack]] $total $count]
         }
-        puts $report [format "%-14s %10.1f %12.1f %8d" $group [sta::time_sta_ui [$end slack]] $total $count]
+        puts $report ""
     }
-    puts $report "\nFailing endpoints by unit"
+    puts $report "Failing endpoints by unit"
     foreach key [lsort [dict keys $units]] {
-        puts $report [format "%-14s %-14s %8d" [lindex $key 0] [lindex $key 1] [dict get $units $key]]
+        puts $report [format "%-6s %-14s %-14s %8d" {*}$key [dict get $units $key]]
     }
 
     # Cells by unit (repair buffers without a unit's name count as top), SLVT share and utilization
@@ -149,6 +178,7 @@ proc report_stage_timing {} {
     set by_unit {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         incr cells
@@ -168,7 +198,17 @@ proc report_stage_timing {} {
 
     report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -format end > $::env(STAGE_DIR)/timing_endpoints.rpt
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(STAGE_DIR)/timing_paths.rpt
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $::env(STAGE_DIR)/timing_hold_paths.rpt
     report_design_area
     report_wns
     report_tns
+    report_wns -min
+}
+
+# Insertion delay and skew of every clock at each corner, with derates
+proc report_clock_trees {name} {
+    set file $::env(STAGE_DIR)/clock_$name.rpt
+    report_clock_latency -digits 1 > $file
+    report_clock_skew -digits 1 >> $file
+    report_clock_skew -hold -digits 1 >> $file
 }

@@ -32,3 +32,10 @@ model = ["tb/ram/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/ram/fakeram_256x128.sv"]
+
+# Scan flops, chains and their port connections come from the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches eight chains after placement; the functional modes hold test_mode and scan_en at 0"

@@ -27,7 +27,22 @@ export WC_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),\
                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export LIB_FILES := $(WC_LIB_FILES)
 
+# FF, 0.77 V, 25 C for hold once the clock tree is built, and TT, 0.7 V, 0 C for the typical timing view;
+# the macros' typical Liberty serves every corner
+export BC_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),\
+                         $(foreach group,$(subst _SS_,_FF_,$(LIB_GROUPS)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+                       $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export TC_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),\
+                         $(foreach group,$(subst _SS_,_TT_,$(LIB_GROUPS)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+                       $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Corners of the stages from the clock tree on (slow, fast), named by their Liberty lists: slow
+# WC_LIB_FILES, typical TC_LIB_FILES, fast BC_LIB_FILES
+TREE_CORNERS := slow fast
+
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+# Extraction rules, from the routed stages on
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
 
 # Small cells are barred to ease routing, as on the platform. Scan flops come in after the floorplan,

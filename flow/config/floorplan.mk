@@ -4,7 +4,7 @@
 # after the scan swap and grown by what placement repair adds, as measured on the last placed run.
 export CORE_UTILIZATION := 54
 export CORE_ASPECT_RATIO := 0.625
-export PLACE_AREA_GROWTH := 1.04
+export PLACE_AREA_GROWTH := 1.09
 export CORE_MARGIN := 2.16
 
 # Macro keep-out: rows are cut this far around every macro, and the placer keeps out of it
@@ -19,6 +19,11 @@ export RS_CHANNEL := 18.36
 export DEFRAMER_CHANNEL := 18.36
 export BANK_CHANNEL := 18.36
 export MACRO_EAST_SPACE_MIN := 16.2
+
+# Macros that stand back to back (the two codeword buffers, banks 1 and 2) keep ten M4 tracks apart, so
+# that the router can reach the pins beside the joint; a whole number of tracks keeps the upper one's M4
+# pins on the tracks
+export MACRO_PAIR_GAP := 0.48
 
 # Taps every 25 um, as on the platform
 export TAPCELL_DISTANCE := 25

@@ -3,6 +3,9 @@
 export PLACE_DENSITY := 0.66
 export PLACE_SEED := 1
 
+# Buffer of the ports that buffer_ports leaves out
+export PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
+
 # Eight scan chains, stitched by location after the first global placement
 export SCAN_CHAINS := 8
 

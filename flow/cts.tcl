@@ -1,0 +1,107 @@
+# Clock trees, the SRAMs hung on the core_clk tree, and setup and hold repair at the slow and fast corners
+source $::env(FLOW_DIR)/setup.tcl
+
+# SRAM clock pins off the net
+# The tree builder gives macros a tree of their own, which clocks them well before the registers that
+# feed them and costs hold cells at every input. They are hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set macro_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# Trees
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+# The clock muxes must not be copied, since every mode's clocks are generated at their outputs. The tree
+# builder copies a gate that it meets behind a generated clock and builds nothing there if it may not, so
+# core_clk and dp_clk stand at the scan clock muxes' outputs while the trees are built.
+set clock_muxes [get_cells {u_clk_rst/u_*_scan/u_mux u_clk_rst/u_*_mux/u_or}]
+set_dont_touch $clock_muxes
+create_clock -name core_clk -period [get_property [get_clocks core_clk] period] [get_pins u_clk_rst/u_core_scan/u_mux/Y]
+create_clock -name dp_clk -period [get_property [get_clocks dp_clk] period] [get_pins u_clk_rst/u_dp_scan/u_mux/Y]
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}[tree_options $::env(CTS_MAX_SKEW)]
+unset_dont_touch $clock_muxes
+report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+
+# Leaf nets of a tree: nets below the root, through the tree's buffers alone, that reach register clock pins
+proc leaf_nets {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK] && ![string match ICG* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+# SRAM clock pins onto the leaf of the tree that their net had with a register nearest to them, so that
+# they are clocked with the registers around them
+dict for {inst root} $macro_clocks {
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach net [leaf_nets $root] {
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    $pin connect $best
+    puts [format "%s clock from %s, %.1f um from its nearest pin" [inst_name $inst] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# Constraints again, now that port budgets can count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+hold_budgets_of_all_modes
+estimate_parasitics -placement
+report_clock_trees tree
+
+# Chain heads
+# scan_in reaches its chain in shift alone, which the flow does not time, so each chain head gets a
+# delay cell for its hold there (without it the first layout missed by up to 9 ps at FF).
+foreach gate [get_cells u_scan_in_and_*] {
+    set head [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/Y]]]
+    insert_buffer -buffer_cell $::env(CHAIN_HEAD_DELAY_CELL) -net $head -buffer_name scan_in_delay \
+        -net_name scan_in_delayed
+}
+set_dont_touch [get_cells scan_in_delay*]
+
+# Setup, then hold with the delay cells freed
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
+detailed_placement
+check_placement -verbose
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(STAGE_DIR)/grid_$net.rpt
+}
+
+estimate_parasitics -placement
+report_clock_trees repaired
+report_stage_timing
+write_stage
