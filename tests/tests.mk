@@ -10,3 +10,8 @@ unit:
 
 ci:
 	scripts/ci.sh
+
+# Whole sign-off from a clean checkout
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
