@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are core_clk setup at SS in full mode, the
+worst group in every run; hold is the worst group at FF (shift included once sign-off timed it).
+"flow" figures come from the flow's own reports on extracted wires, "sign-off" figures from
+``signoff run`` with its own extraction. Overflow is global-routing overflow, DRC the router's
+violations after detailed routing. The record of each run is the file named in the first column.
+
+=====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
+record, run                            commit            stage        WNS (ps)            TNS     hold (ps)           overflow  DRC   cells, utilization
+=====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
+01_first_placement, LVT/RVT/SLVT       before 7ccdee0    placement    +97.2 flow          0       not timed           n/a       n/a   59,123, 54.3%
+01_first_placement, RVT barred         7ccdee0           placement    +97.9 flow          0       not timed           n/a       n/a   58,020, 53.9%
+02_rs_parallel, P = 6, 8, 12           93f30c4           synthesis    not timed           n/a     n/a                 n/a       n/a   54,828 to 55,217
+03_clock_tree_route, run 1             before f767af8    GDS          +132.6 / +142.7     0       +11.4 / -20.7       0         0     67,451, 56.2%
+03_clock_tree_route, run 2             before f767af8    GDS          +166.9 / +172.9     0       +7.3 / -9.1         0         0     64,518, 53.8%
+03_clock_tree_route, run 3             f767af8           GDS          +110.4 / +116.8     0       +7.3 / +6.8         0         0     64,613, 53.8%
+04_first_signoff                       f767af8           sign-off     see record          0       see record          0         0     64,613, 53.8%
+=====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
+
+In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell
+edges one track over the adjusted capacity, all with free tracks beside them, which the router
+resolved (overflow 0 after detailed routing).

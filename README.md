@@ -1,0 +1,69 @@
+# Rajang-PCON
+
+Rajang-PCON is the HDMI 2.1 FRL to DisplayPort 2.1 converter core of a standalone converter chip.
+It takes four Fixed Rate Link lanes from the HDMI receive PHY, corrects them with the Reed-Solomon
+code, rebuilds the source's video timing, and sends video, audio and InfoFrames as a 128b/132b
+multi-stream transport stream on four DisplayPort lanes. It is one flat ASAP7 block,
+`rajang_pcon`, with seven SRAM macros, and one layout runs two rates: 12 Gbps FRL into UHBR20
+with a 1.0 GHz core, and 6 Gbps FRL into UHBR10 with every functional clock halved. Scan shift is
+the third mode.
+
+![routed layout](runs/rajang_pcon.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
+[doc/integration.rst](doc/integration.rst). The runs are recorded in [runs/](runs/runs.rst).
+
+## Status
+
+The design is **not signed off**. The RTL is complete at full size, the testbench passes on it, and
+the flow builds the routed layout, its GDS and the hand-off views in about two minutes. The first
+whole sign-off run (record 04 in runs/) passed timing in all three modes at the slow, typical and fast
+corners, routing, LVS, crossings and the function checks; what it did not pass stands in
+[signoff/pending](signoff/pending) with its figure. Figures below are from the layout of commit
+f767af8 (run 3 of record 03) unless the row says otherwise.
+
+| target (specification) | measured | source | state |
+|---|---|---|---|
+| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | testbench workload run, sign-off bench | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +115 ps (core_clk, SS), hold +6.9 ps | sign-off slack, run 3 | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 213 ps, dp 255 ps (full, SS); dp 249 ps (half) | scripts/clock_targets.tcl | met |
+| skew at most 80 ps per domain | at most 25 ps (core_clk), 17 ps (frl_clk) | scripts/clock_targets.tcl | met |
+| outline 1.6:1, long side east-west | core 225.72 x 141.48 um (1.595:1), die 230.04 x 145.80 um | scripts/layout_targets.py | met |
+| utilization 54% | 53.8% of 31,935 um2 | scripts/layout_targets.py | met |
+| SLVT at most 32% of cells | 0.3% (203 of 64,518) | scripts/layout_targets.py | met |
+| signals on M1 to M7 | M7 top layer | sign-off routing | met |
+| pin sides | frl_rx west, dp_tx east, the rest north | scripts/layout_targets.py | met |
+| static IR drop at most 3% per rail | see record 04 | sign-off ir | see pending |
+| testbench coverage 90% of lines and branches | 98.8% lines, 98.2% branches | sign-off coverage | met |
+| mutants 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | sign-off mutants | met |
+
+## Building and testing
+
+The required tools are the sign-off command `signoff` (installed on the machine), and the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step. Python 3 and GNU make are needed as well.
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the reference model's self-test, every unit test, the sign-off command's lock, design,
+testbench, coverage and mutant checks, the flow through placement, the floorplan check and its failing
+case, the equivalence check of the placed netlist and its failing case, and the sign-off
+command's early check of the placed design in all three modes. Single steps:
+
+| command | what it does |
+|---|---|
+| `make unit` | unit tests under tests/ |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage, into build/STAGE/ |
+| `make check_floorplan` | floorplan and scan targets on the placed design |
+| `make equiv` | placed netlist against the RTL |
+| `make scan_shift`, `make xprop` | scan shift through every chain; four-state reset simulation |
+| `make early` | sign-off's early check of the placed design |
+| `make cts`, `make route`, `make eco`, `make final`, `make views` | the rest of the flow, to GDS and the hand-off views |
+| `make targets`, `make targets_cases` | the targets sign-off does not measure, and their failing cases |
+| `make signoff` | the layout to GDS, every own script, then the whole sign-off run |
+
+build/ holds every result; it may be a link to a cache folder outside the checkout.
