@@ -64,13 +64,16 @@ run  change                                WNS (ps)  sign-off  hold      sign-of
 2    shift hold budget, scan_out buffers,  +166.9    +172.9    +7.3      -9.1      64,518  53.8%  0
      hold margin 8 ps, growth 1.09
 3    delay cell at each chain head         +110.4    +115.2    +7.3      +6.9      64,613  53.8%  0
+4    die, not core, at 1.6:1               +108.5    RUN4S     +7.5      RUN4H     64,600  53.9%  0
 ===  ====================================  ========  ========  ========  ========  ======  =====  ===
 
-TNS is 0 in every group and run. Global routing leaves 13 to 17 gcell edges one track over the
-adjusted capacity, all with free tracks, and detailed routing ends with no violation. Run 3 passes
-slack, electrical and clocks. On run 3 with its extracted parasitics, frl_clk reaches its registers
-in at most 213 ps and dp_clk in 254 ps at SS in full, 249 ps in half (limit 350), and the skew is at most 25 ps in any
-domain or scan domain.
+The outline had been sized as a core of 1.6:1, which the 2.16 um margins made a die of 1.578:1; run 4
+sizes the die instead (231.61 x 144.72 um, core 227.29 x 140.40 um). TNS is 0 in every group and run.
+Global routing leaves 13 to 17 gcell edges (47 in run 4, at the mouths of the bank channels) one
+track over the capacity that it keeps in hand, all with free tracks, and detailed routing ends with
+no violation. Runs 3 and 4 pass slack, electrical and clocks. On run 4 with its extracted
+parasitics, frl_clk reaches its registers in at most 218 ps and dp_clk in 247 ps at SS in full, 242
+ps in half (limit 350), and the skew is at most 31 ps in any domain or scan domain.
 
 Not run here: the rest of sign-off (routing, antenna, grid, IR drop, DRC, LVS and the others) and
 the equivalence of the routed netlist.

@@ -16,7 +16,7 @@ record, run                            commit            stage        WNS (ps)  
 03_clock_tree_route, run 1             before f767af8    GDS          +132.6 / +142.7     0       +11.4 / -20.7       0         0     67,451, 56.2%
 03_clock_tree_route, run 2             before f767af8    GDS          +166.9 / +172.9     0       +7.3 / -9.1         0         0     64,518, 53.8%
 03_clock_tree_route, run 3             f767af8           GDS          +110.4 / +116.8     0       +7.3 / +6.8         0         0     64,613, 53.8%
-04_first_signoff                       f767af8           sign-off     see record          0       see record          0         0     64,613, 53.8%
+04_first_signoff                       f767af8           sign-off     +115.2 sign-off     0       +6.9 sign-off       0         0     64,681, 53.8%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell

@@ -17,17 +17,19 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, the testbench passes on it, and
-the flow builds the routed layout, its GDS and the hand-off views in about two minutes. The first
-whole sign-off run (record 04 in runs/) passed timing in all three modes at the slow, typical and fast
-corners, routing, LVS, crossings and the function checks; what it did not pass stands in
-[signoff/pending](signoff/pending) with its figure. Figures below are from the layout of commit
-f767af8 (run 3 of record 03) unless the row says otherwise.
+The design is **not signed off**. The RTL is complete at full size and frozen at commit e7f1286, the
+testbench passes on it, and the flow builds the routed layout, its GDS and the hand-off views in
+about two minutes. The first whole sign-off run (record 04 in runs/) passed 25 checks, among them
+timing in all three modes at SS, TT and FF, routing, LVS, crossings, IR drop and every function
+check. It failed the kit's DRC deck on one via spacing rule (105 markers) and had no recorded figures
+yet; both stand in [signoff/pending](signoff/pending). Its equiv and rtl failures were the missing
+scan entry of the configuration, and passed on the same layout once it was added. Figures below are
+from the layout of commit f767af8 (run 3 of record 03, sign-off in record 04).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
 | FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | testbench workload run, sign-off bench | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +115 ps (core_clk, SS), hold +6.9 ps | sign-off slack, run 3 | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +115 ps (core_clk, SS), hold +6.9 ps (FF) | sign-off slack, record 04 | met |
 | insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 213 ps, dp 255 ps (full, SS); dp 249 ps (half) | scripts/clock_targets.tcl | met |
 | skew at most 80 ps per domain | at most 25 ps (core_clk), 17 ps (frl_clk) | scripts/clock_targets.tcl | met |
 | outline 1.6:1, long side east-west | core 225.72 x 141.48 um (1.595:1), die 230.04 x 145.80 um | scripts/layout_targets.py | met |
@@ -35,7 +37,8 @@ f767af8 (run 3 of record 03) unless the row says otherwise.
 | SLVT at most 32% of cells | 0.3% (203 of 64,518) | scripts/layout_targets.py | met |
 | signals on M1 to M7 | M7 top layer | sign-off routing | met |
 | pin sides | frl_rx west, dp_tx east, the rest north | scripts/layout_targets.py | met |
-| static IR drop at most 3% per rail | see record 04 | sign-off ir | see pending |
+| static IR drop at most 3% per rail | 2.32% (16.2 mV), an estimate with the specification's macro power | sign-off ir, record 04 | met |
+| DRC with the kit's deck | 105 markers of V1.S.3 | sign-off drc, record 04 | open |
 | testbench coverage 90% of lines and branches | 98.8% lines, 98.2% branches | sign-off coverage | met |
 | mutants 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | sign-off mutants | met |
 
