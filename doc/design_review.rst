@@ -70,7 +70,8 @@ fix below is in the specification, and each row names the test or run that cover
      - serious
      - LVT muxes and frl and dp trees (266 ps in the same case). The dp mux sits at the middle of the
        dp registers with the dp tap pins above it.
-     - insertion-delay script on the clock-tree and routed databases, both functional modes
+     - ``make targets`` (scripts/clock_targets.tcl) on the routed database in full and half: frl_clk
+       213 ps, dp_clk 255 ps at SS (record 03)
    * - DR8
      - After uncertainty, OCV and the scan flop, a 1.0 ns stage keeps 710 to 780 ps at SS, which is
        about 16 RVT levels and not the plan's 25.
@@ -84,7 +85,8 @@ fix below is in the specification, and each row names the test or run that cover
      - moderate
      - The logic aims at about 44,000 cells, the outline is sized from the placed area after the
        clock tree and hold repair, and the floorplan checks the macro row's width.
-     - utilization script on the routed database, cell count by unit
+     - ``make targets`` (scripts/layout_targets.py) on the routed database, 53.8%, and the cell count
+       by unit at each synthesis and placement (records 01, 02)
    * - DR10
      - At RS_PARALLEL = 6 the codeword buffer deadline leaves 21 cycles for four key-equation
        solutions of about 5 cycles each, and a read-out at a fixed lag overtakes the search.
