@@ -37,3 +37,8 @@ proc routed_repair {rounds setup_margin hold_margin drc_report} {
 proc use_extraction_rules {rules} {
     set_extraction_rules_file $rules
 }
+
+# Rules beyond the technology LEF (a LEF of further layer rules), for the router and its checker
+proc read_extra_rules {lef} {
+    read_rule_lef $lef
+}
