@@ -42,7 +42,8 @@ final: $(BUILD)/final/$(DESIGN).gds
 # and the tool's version, and is rewritten only when one of them differs.
 INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
                 flow/config/common.mk flow/config/synth.mk
-LAYOUT_INPUTS := $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl flow/config/common.mk flow/setup.tcl
+LAYOUT_INPUTS := $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl flow/config/common.mk flow/setup.tcl \
+                 flow/rules/v1_spacing.lef
 INPUTS_floorplan := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_INPUTS) flow/config/floorplan.mk flow/floorplan.tcl \
                     flow/scan_swap.tcl
 INPUTS_pdn := $(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/pdn.mk flow/pdn.tcl

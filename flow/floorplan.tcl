@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of 1.6:1 at the target utilization, in whole sites and an even number of rows
+# Die of 1.6:1 around a core at the target utilization, in whole sites and an even number of rows
 foreach lib [$db getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break
@@ -30,9 +30,12 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set core_area [expr {($cell_area * $::env(PLACE_AREA_GROWTH) + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height / 2) * 2 * $row_height}]
+# The die's height h solves (ratio h - 2 margin) (h - 2 margin) = core area
 set margin $::env(CORE_MARGIN)
+set ratio [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+set die_height [expr {($margin * ($ratio + 1) + sqrt(pow($margin * ($ratio + 1), 2) - $ratio * (4 * $margin * $margin - $core_area))) / $ratio}]
+set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height / 2) * 2 * $row_height}]
+set core_width [expr {ceil(($ratio * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
 set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set die [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
 puts [format "Cells %.0f um2 (scan twins), macros %.0f um2: core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]

@@ -32,6 +32,26 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# M2 end caps on the rails' V1 cuts. The generated M1-M2 vias enclose their outer cuts by 2 nm of M2,
+# and the kit's deck counts a cut as end-capped only beyond 5 nm (V1.S.3, 30 nm corner to corner
+# between two uncapped cuts): the scan flops' own V1 cuts, 27 nm from the rail's, broke it. Widening
+# the M2 of each such via in the block keeps its cuts and its M1.
+set cap [expr {round($::env(PDN_V1_M2_END_CAP) * $dbu)}]
+set capped 0
+foreach via [$block getVias] {
+    if {![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getCutLayer] getName] ne "V1"} continue
+    if {[[$params getTopLayer] getDirection] eq "HORIZONTAL"} {
+        $params setXTopEnclosure [expr {max($cap, [$params getXTopEnclosure])}]
+    } else {
+        $params setYTopEnclosure [expr {max($cap, [$params getYTopEnclosure])}]
+    }
+    $via setViaParams $params
+    incr capped
+}
+puts "V1 vias of the grid given M2 end caps of $::env(PDN_V1_M2_END_CAP) um: $capped"
+
 # Every shape of both supplies must join the pins, or the stage stops. Cells are checked on the grid
 # once they are placed.
 foreach net {VDD VSS} {

@@ -7,6 +7,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
+read_extra_rules $::env(RULE_LEF)
 # The slow corner alone, or the corners that CORNERS names
 set corner_libraries {slow WC_LIB_FILES typical TC_LIB_FILES fast BC_LIB_FILES}
 if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {

@@ -14,6 +14,8 @@ export ASAP7_USE_VT := LVT SLVT RVT
 VT_TAGS := L SL R
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# Rules of the kit's layout deck that the technology LEF lacks, for the router and its checker
+export RULE_LEF := flow/rules/v1_spacing.lef
 export SC_LEF := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 export MACROS := fakeram7_128x64 fakeram7_256x32 fakeram_256x128

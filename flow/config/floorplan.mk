@@ -1,7 +1,8 @@
 # Floorplan
 
-# Core of 1.6:1, long side east-west, at 54% utilization of cells and macros. The cell area is taken
-# after the scan swap and grown by what placement repair adds, as measured on the last placed run.
+# Die of 1.6:1, long side east-west, its core at 54% utilization of cells and macros. The cell area is
+# taken after the scan swap and grown by what placement repair, the clock tree and hold repair add, as
+# measured on the last routed run.
 export CORE_UTILIZATION := 54
 export CORE_ASPECT_RATIO := 0.625
 export PLACE_AREA_GROWTH := 1.09

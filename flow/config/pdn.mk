@@ -13,6 +13,9 @@ export PDN_M8_PITCH := 21.6
 export PDN_M6_M7_CUT_PITCH := 0.078
 export PDN_M7_M8_CUT_PITCH := 0.114
 
+# M2 past the outer V1 cuts of the rails' vias, in um; the deck counts an end cap only beyond 5 nm
+export PDN_V1_M2_END_CAP := 0.007
+
 # Straps across each macro's M4 supply pins
 export PDN_MACRO_M5_WIDTH := 0.12
 export PDN_MACRO_M5_PITCH := 2.16
