@@ -30,9 +30,11 @@ step layout "$make_cmd" final views picture
 step targets "$make_cmd" targets
 step targets_cases "$make_cmd" targets_cases
 step scan_shift "$make_cmd" scan_shift DFT_STAGE=final
-step scan_case "$make_cmd" scan_case
-step xprop "$make_cmd" xprop
-step signoff signoff run signoff/rajang_pcon.toml -j 8
+step scan_case "$make_cmd" scan_case DFT_STAGE=final
+step xprop "$make_cmd" xprop DFT_STAGE=final
+step xprop_case "$make_cmd" xprop_case DFT_STAGE=final
+# SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv
+step signoff signoff run signoff/rajang_pcon.toml -j 8 ${SIGNOFF_FLAGS:-}
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -11,7 +11,7 @@ SCAN_CASE_CHAIN ?= 3
 MACRO_MODELS := $(sort $(wildcard tb/ram/*.sv))
 DFT_TIMEOUT := 600
 
-.PHONY: scan_shift scan_case xprop xprop_rtl xprop_netlist
+.PHONY: scan_shift scan_case xprop xprop_rtl xprop_netlist xprop_case
 
 # A run folder with its own copy of the netlist and the kit models it uses, so that a stage
 # rebuilt meanwhile cannot mix two netlists. $(1): folder, $(2): netlist
@@ -82,3 +82,20 @@ xprop_netlist: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
 	$(call dft_sim,$(DFT_DIR)/xprop_$(DFT_STAGE),tb_xprop,$(SIM_NETLIST_FLAGS))
 	@grep -E 'unknown|reads|^TEST' $(DFT_DIR)/xprop_$(DFT_STAGE)/sim.log
 	@$(call dft_passed,$(DFT_DIR)/xprop_$(DFT_STAGE))
+
+# The same bench on a copy whose dp reset input is cut off inside the block: it must fail, with
+# dp_tx_data unknown
+XPROP_CASE_PORT ?= dp_rst_n
+xprop_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+	@rm -rf $(DFT_DIR)/xprop_case && mkdir -p $(DFT_DIR)/xprop_case
+	@python3 tests/cases/xprop/cut_reset.py $(DFT_NETLIST) $(DFT_DIR)/xprop_case/cut.v $(XPROP_CASE_PORT)
+	$(call dft_netlist,$(DFT_DIR)/xprop_case/run,$(DFT_DIR)/xprop_case/cut.v)
+	@printf '%s\n' $(DFT_DIR)/xprop_case/run/$(DESIGN).v $(DFT_DIR)/xprop_case/run/cells.v \
+		$(MACRO_MODELS) tests/xprop/tb_xprop.sv > $(DFT_DIR)/xprop_case/run/files.f
+	$(call dft_sim,$(DFT_DIR)/xprop_case/run,tb_xprop,$(SIM_NETLIST_FLAGS))
+	@grep -E 'samples unknown|^TEST' $(DFT_DIR)/xprop_case/run/sim.log
+	@if $(call dft_passed,$(DFT_DIR)/xprop_case/run); then \
+		echo "xprop_case: the bench passed a netlist whose dp reset is cut"; exit 1; fi
+	@grep -qE '^dp_tx_data: [1-9][0-9]* of' $(DFT_DIR)/xprop_case/run/sim.log || \
+		{ echo "xprop_case: the bench failed, but not on dp_tx_data"; exit 1; }
+	@echo "xprop_case: the bench failed on the netlist with $(XPROP_CASE_PORT) cut, with dp_tx_data unknown"

@@ -63,7 +63,8 @@ command's early check of the placed design in all three modes. Single steps:
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage, into build/STAGE/ |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
 | `make equiv` | placed netlist against the RTL |
-| `make scan_shift`, `make xprop` | scan shift through every chain; four-state reset simulation |
+| `make scan_shift`, `make scan_case` | scan shift through every chain; the same on a copy with one chain broken, which must fail |
+| `make xprop`, `make xprop_case` | four-state reset simulation of the RTL and netlist; the same on a netlist copy whose dp reset input is cut, which must fail |
 | `make early` | sign-off's early check of the placed design |
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | the rest of the flow, to GDS and the hand-off views |
 | `make targets`, `make targets_cases` | the targets sign-off does not measure, and their failing cases |
