@@ -416,7 +416,7 @@ to the start of its search, the schedule holds when
 
     L + ceil(1020 / P) <= 191.
 
-We plan for L = 12 cycles (last syndromes, four codewords through the solver, search start). The
+The plan is L = 12 cycles (last syndromes, four codewords through the solver, search start). The
 RTL reports its own L, and the RS unit test checks the bound with it. The read-out takes one 64-bit
 word per cycle, so it needs 128 cycles however fast the search is, and above P = 8 it ends no
 earlier.
@@ -1331,9 +1331,11 @@ Signals use M1 to M7 only.
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the standard-cell rows, a mesh of M5 (vertical) and M6 (horizontal)
+The grid has M1 rails on the standard-cell rows, a mesh of M5 (vertical) and M6 (horizontal)
 straps, M7 straps where the mesh joins the top straps, and top straps on M8 that carry the block's
-VDD and VSS pins across the whole width. Every macro gets M5 straps across its M4 supply pins.
+VDD and VSS pins across the whole width. Every macro gets M5 straps across its M4 supply pins. M2 is
+left to the signals; the via stacks from the rails to M5 land on short M2 pads whose ends reach 7 nm
+past the outer V1 cuts, so that the kit's deck counts those cuts as end-capped (V1.S.3).
 
 The static drop may be at most 3% per rail. Sign-off judges it at the typical corner (0.70 V), so
 the limit is 21 mV on VDD and 21 mV on VSS, measured from the block's own supply pins. The block is
@@ -1372,7 +1374,7 @@ one level, so all of it is the block's. The chip's drop down to those pins is th
 Most of the macro current, 28.6 mA, is drawn by the four banks over about 5,600 um2 of the south
 edge, so the banks get M5 straps at a closer pitch than the logic, with M8 straps running over them.
 The logic's power
-comes from the workload run's activity on the routed netlist. We aim for half of the limit, about
+comes from the workload run's activity on the routed netlist. The aim is half of the limit, about
 10 mV, in the first routed database, and keep the rest for the measured logic power.
 
 Scan

@@ -8,9 +8,8 @@ RVT and SLVT libraries in that order, LVT first as the base threshold voltage.
 It placed 59,123 cells at 54.3% of a 222.43 x 139.32 um core, and every clock group met setup
 at SS with 5% OCV and the locked uncertainties on ideal clocks (core_clk +97 ps). But synthesis
 had taken RVT for about 96% of the cells wherever slack allowed, which is not what the plan means
-by an LVT base for the core logic (review finding DR8). We therefore barred RVT from synthesis and
-repair (it is still read, because the port drivers of the constraints are RVT buffers) and ran
-again.
+by an LVT base for the core logic (review finding DR8). RVT was therefore barred from synthesis and repair (it is still read,
+because the port drivers of the constraints are RVT buffers) for the second run.
 
 ==========================  ===================  ===================
 placement at SS, ideal      LVT, RVT and SLVT    LVT and SLVT
@@ -27,7 +26,7 @@ utilization                 54.3%                53.9%
 
 TNS was 0 in every group in both runs. The worst core_clk path was the packer's allocation
 (``u_packer/u_alloc``, 22 levels with two adder chains), limited by logic rather than wires, so
-we left the RTL alone. The placed count of 58,000 is above the plan's 50,000 (see the RS_PARALLEL
+the RTL was left alone. The placed count of 58,000 is above the plan's 50,000 (see the RS_PARALLEL
 record). The first run used the working tree before commit 7ccdee0, and the second the flow of
 7ccdee0 with the deframer's RTL as it then stood in the working tree. The placed figures of the
 current design come from every CI run (``make place``).

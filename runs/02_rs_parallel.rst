@@ -2,7 +2,7 @@ RS_PARALLEL chosen from measured cell counts
 ============================================
 
 The RS decoder's search width RS_PARALLEL may be 6 to 12, and the plan sets it so that the placed
-count lands nearest 50,000 cells. We synthesized the whole block at P = 6, 8 and 12 from the RTL of
+count lands nearest 50,000 cells. The whole block was synthesized at P = 6, 8 and 12 from the RTL of
 commit 93f30c4 (synthesis at SS, LVT base, same constraints), changing only the parameter's default in
 a scratch copy of ``rs_dec.sv``.
 
@@ -19,7 +19,7 @@ positions, which adds muxes, and above 8 the read-out is no faster, so the extra
 add cells. The whole block moves by several hundred cells between runs in units that do not depend on
 P (the deframer alone by 500), so the parameter's effect is smaller than the run-to-run spread of
 synthesis. Every value gives about 55,000 synthesized and 58,000 placed cells, above the 50,000 of
-the plan, so no value of RS_PARALLEL brings the count nearer, and we keep P = 8: the smallest decoder,
+the plan, so no value of RS_PARALLEL brings the count nearer, and P = 8 stays: the smallest decoder,
 the plan's value, and 52 cycles of margin on the codeword buffer deadline (L = 12 cycles,
 L + ceil(1020/8) = 140 <= 191).
 

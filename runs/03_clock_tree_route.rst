@@ -5,8 +5,8 @@ The flow now runs from placement through the clock tree (``make cts``), routing 
 scripted ECO on the routed database (``make eco``) and fill to the final database, DEF and GDS
 (``make final``). The stages from the tree on time SS and FF as two corners and repair setup and
 hold at both. ``make views`` writes the hand-off views, ``make targets`` measures what sign-off does
-not, and each stage takes 10 to 25 s on 8 threads (2 minutes from synthesis to GDS). We judged every
-change on the tree or the global route, and signed off timing with ``signoff run --only
+not, and each stage takes 10 to 40 s on 8 threads (2 to 3 minutes from synthesis to GDS). Every
+change was judged on the tree or the global route, and timing was checked with ``signoff run --only
 slack,electrical,clocks`` after each routed layout.
 
 Clock tree
@@ -64,7 +64,7 @@ run  change                                WNS (ps)  sign-off  hold      sign-of
 2    shift hold budget, scan_out buffers,  +166.9    +172.9    +7.3      -9.1      64,518  53.8%  0
      hold margin 8 ps, growth 1.09
 3    delay cell at each chain head         +110.4    +115.2    +7.3      +6.9      64,613  53.8%  0
-4    die, not core, at 1.6:1               +108.5    RUN4S     +7.5      RUN4H     64,600  53.9%  0
+4    die, not core, at 1.6:1               +108.5    +115.9    +7.5      +7.4      64,600  53.9%  0
 ===  ====================================  ========  ========  ========  ========  ======  =====  ===
 
 The outline had been sized as a core of 1.6:1, which the 2.16 um margins made a die of 1.578:1; run 4

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-We ran ``signoff run signoff/rajang_pcon.toml -j 8`` on run 3 of the routed layouts (record 03),
+``signoff run signoff/rajang_pcon.toml -j 8`` ran on run 3 of the routed layouts (record 03),
 built by the flow of commit f767af8 from the RTL of e7f1286, in all three modes at SS, TT and FF.
 It took 62 minutes on a machine shared with other runs. 25 checks passed and four failed:
 
