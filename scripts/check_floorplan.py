@@ -123,9 +123,10 @@ def main():
           f"{utilization:.1f}% of {core_area:.0f} um2 (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
 
     # Outline
-    ratio = core.dx() / core.dy()
+    ratio = die.dx() / die.dy()
     check("outline", abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-          f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, {ratio:.3f}:1 east-west (target {ASPECT}:1)")
+          f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, {ratio:.3f}:1 east-west (target {ASPECT}:1), "
+          f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um")
 
     # Macro keep-outs and edges
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))
