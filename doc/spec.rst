@@ -1187,10 +1187,10 @@ clock tree and hold repair, so the core is (6,691 + 7,500) / 0.54 = 26,280 um2, 
 These are planning figures. The outline is fixed at RTL freeze from the area measured after clock
 tree and hold repair, not from synthesis, because those steps add 5,000 to 7,000 cells.
 
-The RTL was frozen at commit e7f1286. On the routed layout of that RTL (record 04 of the runs) the
-cells take 10,358 um2 after the clock tree and hold repair (64,681 placed cells), and cells, taps and
-macros fill 53.8% of a core of 225.72 x 141.48 um (31,935 um2, 1.595:1) inside a die of 230.04 x
-145.80 um. This outline replaces the planning figures above. Later RTL changes need a reason from a
+The RTL was frozen at commit e7f1286. On the routed layout of that RTL signed off in record 05 of
+the runs, the cells take 10,348 um2 after the clock tree and hold repair (64,651 placed cells), and
+cells, taps and macros fill 53.8% of a core of 227.29 x 140.40 um (31,911 um2) inside a die of
+231.61 x 144.72 um (1.600:1). This outline replaces the planning figures above. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 .. list-table::

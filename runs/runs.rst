@@ -17,8 +17,13 @@ record, run                            commit            stage        WNS (ps)  
 03_clock_tree_route, run 2             before f767af8    GDS          +166.9 / +172.9     0       +7.3 / -9.1         0         0     64,518, 53.8%
 03_clock_tree_route, run 3             f767af8           GDS          +110.4 / +116.8     0       +7.3 / +6.8         0         0     64,613, 53.8%
 04_first_signoff                       f767af8           sign-off     +115.2 sign-off     0       +6.9 sign-off       0         0     64,681, 53.8%
+03_clock_tree_route, run 4             before 3ea140b    GDS          +108.5 / +115.9     0       +7.5 / +7.4         0         0     64,600, 53.9%
+05_via_rule_signoff, rule and caps     3ea140b           GDS          +107.9 flow         0       +7.4 flow           0         8     64,651, 53.8%
+05_via_rule_signoff, whole sign-off    8620750           sign-off     +115.3 sign-off     0       +7.4 sign-off       0         0     64,651, 53.8%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell
 edges one track over the adjusted capacity, all with free tracks beside them, which the router
-resolved (overflow 0 after detailed routing).
+resolved (overflow 0 after detailed routing). The router's 8 in record 05 are pairs of V1 cuts that
+its stricter V1 rule counts beside three reset synchronizer cells, and sign-off's routing check
+counts 0.

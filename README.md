@@ -17,30 +17,49 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and frozen at commit e7f1286, the
-testbench passes on it, and the flow builds the routed layout, its GDS and the hand-off views in
-about two minutes. The first whole sign-off run (record 04 in runs/) passed 25 checks, among them
-timing in all three modes at SS, TT and FF, routing, LVS, crossings, IR drop and every function
-check. It failed the kit's DRC deck on one via spacing rule (105 markers) and had no recorded figures
-yet; both stand in [signoff/pending](signoff/pending). Its equiv and rtl failures were the missing
-scan entry of the configuration, and passed on the same layout once it was added. Figures below are
-from the layout of commit f767af8 (run 3 of record 03, sign-off in record 04).
+The design passed every check of the sign-off command in all three modes at SS, TT and FF on the
+layout that `make signoff` rebuilt from a clean checkout of commit 8620750 (record 05 in runs/): 28
+checks passed, and the record check failed only on the pending row that waited for the first
+recorded figures, which are now in [runs/signoff.csv](runs/signoff.csv). A whole run with that row
+removed has not been made yet, so the design is not yet shown as SIGNOFF PASS. The RTL is frozen at
+commit e7f1286. The flow builds the routed layout, its GDS and the hand-off views in about three
+minutes, and a whole `make signoff` takes about 75 minutes on 8 threads. The block is one flat
+level, so the sign-off timing is the flat timing.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
 | FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | testbench workload run, sign-off bench | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +115 ps (core_clk, SS), hold +6.9 ps (FF) | sign-off slack, record 04 | met |
-| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 213 ps, dp 255 ps (full, SS); dp 249 ps (half) | scripts/clock_targets.tcl | met |
-| skew at most 80 ps per domain | at most 25 ps (core_clk), 17 ps (frl_clk) | scripts/clock_targets.tcl | met |
-| outline 1.6:1, long side east-west | core 225.72 x 141.48 um (1.595:1), die 230.04 x 145.80 um | scripts/layout_targets.py | met |
-| utilization 54% | 53.8% of 31,935 um2 | scripts/layout_targets.py | met |
-| SLVT at most 32% of cells | 0.3% (203 of 64,518) | scripts/layout_targets.py | met |
-| signals on M1 to M7 | M7 top layer | sign-off routing | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +115.3 ps (core_clk, full, SS), +409.1 ps (half and shift); hold +7.4 ps (FF) | sign-off slack, record 05 | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 218 ps, dp 247 ps (full, SS); dp 241 ps (half) | scripts/clock_targets.tcl, record 05 layout | met |
+| skew at most 80 ps per domain, and per scan domain in shift | at most 31.5 ps (core_clk, scan_core_clk), frl_clk 18.4 ps | scripts/clock_targets.tcl, record 05 layout | met |
+| outline 1.6:1, long side east-west | die 231.61 x 144.72 um (1.600:1), core 227.29 x 140.40 um | scripts/layout_targets.py, record 05 layout | met |
+| utilization 54% | 53.8% of 31,911 um2 | scripts/layout_targets.py, sign-off | met |
+| SLVT at most 32% of cells | 0.4% (256 of 64,586) | scripts/layout_targets.py | met |
+| signals on M1 to M7 | M2 to M7 used, nothing above M7 | sign-off routing | met |
 | pin sides | frl_rx west, dp_tx east, the rest north | scripts/layout_targets.py | met |
-| static IR drop at most 3% per rail | 2.32% (16.2 mV), an estimate with the specification's macro power | sign-off ir, record 04 | met |
-| DRC with the kit's deck | 105 markers of V1.S.3 | sign-off drc, record 04 | open |
-| testbench coverage 90% of lines and branches | 98.8% lines, 98.2% branches | sign-off coverage | met |
-| mutants 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | sign-off mutants | met |
+| static IR drop at most 3% per rail | 2.33% (16.3 mV), an estimate with the specification's macro power | sign-off ir, record 05 | met |
+| DRC with the kit's deck | 0 markers beyond the rules stock blocks break | sign-off drc, record 05 | met |
+| testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage, record 05 | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off mutants, record 05 | met, six survivors |
+
+Power at full rate with the workload is 68.3 mW, of which 45.3 mW are the macros' (an estimate,
+because the macros' Liberty is typical only).
+
+## Known weaknesses
+
+- Six mutants survive the testbench: in the "all" draw a dp reset synchronizer that never resets
+  (seen only at u_encoder.dp_underflow), the dp snapshot's acknowledge with its reset value stuck,
+  and a deframer staging entry that never takes its second word; in the control draw a lane
+  buffer's reset of its kind field, the deframer's hold towards the RS read-out, and the encoder's
+  miss test in its lock logic. Each wants a better test.
+- The crossing handshake that carries resets between domains can lose consistency if one side is
+  reset twice inside its own handshake window.
+- The glitch-free clock mux interlock is listed to the crossing check as "other", so that check does
+  not verify it; the clock-mux unit test does.
+- The placed cell count is about 64,700, above the plan's 50,000, mostly in the deframer and the
+  crossings.
+- The DRC runs on a fifth of the die's 10 um windows. Two draws of windows (the default and seed 7)
+  found nothing beyond the stock rules.
 
 ## Building and testing
 
