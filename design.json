@@ -133,7 +133,11 @@
       "+test=rate_switch",
       "+test=islands",
       "+test=alloc",
-      "+test=cases"
+      "+test=cases",
+      "+test=lane_lead",
+      "+test=overload",
+      "+test=underflow",
+      "+test=mtp_counter"
     ]
   },
   "spec": "doc/spec.rst",

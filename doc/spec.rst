@@ -1477,6 +1477,23 @@ them together stay within the simulation time that sign-off allows.
      - Every access is acknowledged with its fixed latency. Lines and secondary-data packets are
        discarded, the FRL crossing never overflows and the timing is measured. The stream resumes
        in the old slots.
+   * - test=lane_lead
+     - The workload with lane 2 four frl_clk cycles (eight characters) ahead of the others.
+     - Deskew aligns the lanes: lines and secondary-data packets arrive intact, with no flag set.
+   * - test=overload
+     - The workload while the allocation drops to one slot per MTP for 7 us, then returns.
+     - The line buffer fills, the deframer holds its input and the FRL crossing overflows. Lines are
+       lost whole or padded, every pixel that arrives is the one sent, and the stream recovers.
+   * - test=underflow
+     - dp_clk stopped for 2 us with traffic running, then core_clk and frl_clk stopped together
+       for 60 ns three times while words wait.
+     - Each stop empties the DP crossing and sets dp_underflow. The encoder sends zero to the end of
+       that MTP, and within the range payload slots are never preceded by an empty slot while a
+       backlog waits. The stream recovers.
+   * - test=mtp_counter
+     - The small case, with DP_MTPS read 1,500 times at random intervals.
+     - Each read is at least the count of MTPs that had left the port 64 cfg_clk cycles before it
+       was sampled, and no more than those that had left when it was sampled.
 
 Unit tests in tests/ cover what the top-level bench cannot reach directly.
 
