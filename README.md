@@ -40,18 +40,17 @@ level, so the sign-off timing is the flat timing.
 | static IR drop at most 3% per rail | 2.33% (16.3 mV), an estimate with the specification's macro power | sign-off ir, record 05 | met |
 | DRC with the kit's deck | 0 markers beyond the rules stock blocks break | sign-off drc, record 05 | met |
 | testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage, record 05 | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off mutants, record 05 | met, six survivors |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants (bench, coverage and mutants on the testbench of commit 24cf78f) | met, two survivors |
 
 Power at full rate with the workload is 68.3 mW, of which 45.3 mW are the macros' (an estimate,
 because the macros' Liberty is typical only).
 
 ## Known weaknesses
 
-- Six mutants survive the testbench: in the "all" draw a dp reset synchronizer that never resets
-  (seen only at u_encoder.dp_underflow), the dp snapshot's acknowledge with its reset value stuck,
-  and a deframer staging entry that never takes its second word; in the control draw a lane
-  buffer's reset of its kind field, the deframer's hold towards the RS read-out, and the encoder's
-  miss test in its lock logic. Each wants a better test.
+- Two mutants of the "all" draw survive the testbench: a dp reset synchronizer that never resets
+  (seen only at u_encoder.dp_underflow), and a deframer staging entry that never takes its second
+  word. Four runs (lane_lead, overload, underflow, mtp_counter) were added for the other four
+  survivors of record 05, and catch them. The two left want better tests.
 - The crossing handshake that carries resets between domains can lose consistency if one side is
   reset twice inside its own handshake window.
 - The glitch-free clock mux interlock is listed to the crossing check as "other", so that check does
