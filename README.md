@@ -47,10 +47,14 @@ because the macros' Liberty is typical only).
 
 ## Known weaknesses
 
-- Two mutants of the "all" draw survive the testbench: a dp reset synchronizer that never resets
-  (seen only at u_encoder.dp_underflow), and a deframer staging entry that never takes its second
-  word. Four runs (lane_lead, overload, underflow, mtp_counter) were added for the other four
-  survivors of record 05, and catch them. The two left want better tests.
+- Two mutants of the "all" draw survive the testbench. One leaves out the reset of a dp reset
+  synchronizer seen only at u_encoder.dp_underflow: that flag can differ only at the first reset
+  edge, while the event logic that would carry it to FLAGS is held in reset by the same reset, and
+  a dp reset during an underflow did not show it at the ports. The other stops a deframer staging
+  entry taking a second word: islands are stored eight words at a time from a multiple of eight, so
+  a second word never lands on that entry. Both were tried and no test sees them; they stay listed.
+  Four runs (lane_lead, overload, underflow, mtp_counter) were added for the other four survivors
+  of record 05, and catch them.
 - The crossing handshake that carries resets between domains can lose consistency if one side is
   reset twice inside its own handshake window.
 - The glitch-free clock mux interlock is listed to the crossing check as "other", so that check does
