@@ -80,3 +80,24 @@ Power and IR drop stay estimates, because the macros' Liberty is typical only an
 specification's figure. The DRC ran on a fifth of the die's 10 um windows, as it does for every die
 of this size. The mutant bars pass, but six mutants survive (three of each draw). They are listed in
 the README and want better tests.
+
+Sign-off pass
+-------------
+
+With the pending row removed, ``make signoff`` ran again from a clean checkout of commit ef138b4
+with an empty HOME, in 75 minutes. Every own script passed, and the sign-off command passed every
+check, the record among them (the figures are those of runs/signoff.csv, unchanged):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1918 s
+   PASS  clocks       36 of 36 items passed, 3344 s
+   PASS  drc          3 of 3 items passed, 3221 s
+   PASS  mutants      2 of 2 items passed, 3385 s
+   PASS  rtl          7 of 7 items passed, 3424 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rajang_pcon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The testbench of commit 24cf78f adds four runs after that pass, and its design, bench, coverage and
+mutant checks were run on their own (28 of 30 and 20 of 20 mutants caught, bench 7.2 s). The
+layout and every other check are unchanged by it.

@@ -20,6 +20,7 @@ record, run                            commit            stage        WNS (ps)  
 03_clock_tree_route, run 4             before 3ea140b    GDS          +108.5 / +115.9     0       +7.5 / +7.4         0         0     64,600, 53.9%
 05_via_rule_signoff, rule and caps     3ea140b           GDS          +107.9 flow         0       +7.4 flow           0         8     64,651, 53.8%
 05_via_rule_signoff, whole sign-off    8620750           sign-off     +115.3 sign-off     0       +7.4 sign-off       0         0     64,651, 53.8%
+05_via_rule_signoff, SIGNOFF PASS     ef138b4           sign-off     +115.3 sign-off     0       +7.4 sign-off       0         0     64,651, 53.8%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell

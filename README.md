@@ -17,14 +17,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design passed every check of the sign-off command in all three modes at SS, TT and FF on the
-layout that `make signoff` rebuilt from a clean checkout of commit 8620750 (record 05 in runs/): 28
-checks passed, and the record check failed only on the pending row that waited for the first
-recorded figures, which are now in [runs/signoff.csv](runs/signoff.csv). A whole run with that row
-removed has not been made yet, so the design is not yet shown as SIGNOFF PASS. The RTL is frozen at
-commit e7f1286. The flow builds the routed layout, its GDS and the hand-off views in about three
-minutes, and a whole `make signoff` takes about 75 minutes on 8 threads. The block is one flat
-level, so the sign-off timing is the flat timing.
+The design is signed off: `make signoff` from a clean checkout of commit ef138b4 rebuilt the layout
+to GDS and the views, passed every own script, and ended with SIGNOFF PASS (29 checks passed in all
+three modes at SS, TT and FF; record 05 in runs/). The testbench of commit 24cf78f adds four runs
+after that run, and its function checks were run on their own. The RTL is frozen at commit e7f1286.
+The flow builds the routed layout, its GDS and the hand-off views in about four minutes, and a whole
+`make signoff` takes about 75 minutes on 8 threads. The block is one flat level, so the sign-off
+timing is the flat timing.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
