@@ -22,23 +22,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Die of 1.6:1 around a core at the target utilization, in whole sites and an even number of rows
+# Outline frozen at RTL freeze (DIE_AREA, CORE_AREA); the utilization it gives is printed for the log
 foreach lib [$db getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area * $::env(PLACE_AREA_GROWTH) + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-# The die's height h solves (ratio h - 2 margin) (h - 2 margin) = core area
-set margin $::env(CORE_MARGIN)
-set ratio [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set die_height [expr {($margin * ($ratio + 1) + sqrt(pow($margin * ($ratio + 1), 2) - $ratio * (4 * $margin * $margin - $core_area))) / $ratio}]
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height / 2) * 2 * $row_height}]
-set core_width [expr {ceil(($ratio * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
-set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set die [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
-puts [format "Cells %.0f um2 (scan twins), macros %.0f um2: core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set die $::env(DIE_AREA)
+set core $::env(CORE_AREA)
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "the core is %.4f sites wide and %.4f rows high" $sites $rows]
+}
+puts [format "Cells %.0f um2 (scan twins), macros %.0f um2: core %.2f x %.2f um, %.1f%% before placement" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

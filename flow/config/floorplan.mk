@@ -1,12 +1,10 @@
 # Floorplan
 
-# Die of 1.6:1, long side east-west, its core at 54% utilization of cells and macros. The cell area is
-# taken after the scan swap and grown by what placement repair, the clock tree and hold repair add, as
-# measured on the last routed run.
-export CORE_UTILIZATION := 54
-export CORE_ASPECT_RATIO := 0.625
-export PLACE_AREA_GROWTH := 1.09
-export CORE_MARGIN := 2.16
+# Outline frozen at RTL freeze: a die of 1.6:1, long side east-west, around a core of 4,209 sites by
+# 520 rows, which held cells and macros at 54% utilization after the clock tree and hold repair. Later
+# RTL, synthesis and ECO changes leave it where it is. In um.
+export DIE_AREA := 0 0 231.606 144.72
+export CORE_AREA := 2.16 2.16 229.446 142.56
 
 # Macro keep-out: rows are cut this far around every macro, and the placer keeps out of it
 export MACRO_ROWS_HALO_X := 2.16
