@@ -49,7 +49,7 @@ INPUTS_floorplan := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_INPUTS) flow/config/floo
 INPUTS_pdn := $(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/pdn.mk flow/pdn.tcl
 INPUTS_place := $(BUILD)/pdn/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/place.mk flow/place.tcl \
                 flow/scan_stitch.tcl
-INPUTS_cts := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/cts.tcl
+INPUTS_cts := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/cts.tcl flow/cts_repair.tcl
 INPUTS_route := $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/route.tcl
 INPUTS_eco := $(BUILD)/route/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/eco.tcl
 INPUTS_final := $(BUILD)/eco/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/finish.mk flow/finish.tcl
@@ -99,21 +99,26 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/pdn/$(DESIGN).odb \
 		$(call LAYOUT_RUN,flow/place.tcl))
 
-# From the clock tree on, setup and hold are timed at the slow and fast corners
+# From the clock tree on, setup and hold are timed in every mode at the slow and fast corners. The trees
+# are built in a session of the full-rate constraints and repaired in one of all modes.
+TREE_TIMING := CORNERS="$(TREE_CORNERS)" MODES="$(TREE_MODES)"
+
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
-	$(call run_stage,cts,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/place/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+	$(call run_stage,cts_tree,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/place/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
 		$(call LAYOUT_RUN,flow/cts.tcl))
+	$(call run_stage,cts,STAGE_DIR=$(@D) STAGE_DB=$(@D)/tree.odb $(TREE_TIMING) \
+		$(call LAYOUT_RUN,flow/cts_repair.tcl))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
-	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/cts/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+	$(call run_stage,route,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/cts/$(DESIGN).odb $(TREE_TIMING) \
 		$(call LAYOUT_RUN,flow/route.tcl))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/route/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+	$(call run_stage,eco,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/route/$(DESIGN).odb $(TREE_TIMING) \
 		$(call LAYOUT_RUN,flow/eco.tcl))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,final,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/eco/$(DESIGN).odb CORNERS="$(TREE_CORNERS)" \
+	$(call run_stage,final,STAGE_DIR=$(@D) STAGE_DB=$(BUILD)/eco/$(DESIGN).odb $(TREE_TIMING) \
 		$(call LAYOUT_RUN,flow/finish.tcl))
 
 # The layout with the cells' own layouts merged in, for sign-off's decks

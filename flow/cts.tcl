@@ -1,4 +1,4 @@
-# Clock trees, the SRAMs hung on the core_clk tree, and setup and hold repair at the slow and fast corners
+# Clock trees, and the SRAMs hung on the core_clk tree
 source $::env(FLOW_DIR)/setup.tcl
 
 # SRAM clock pins off the net
@@ -70,38 +70,4 @@ dict for {inst root} $macro_clocks {
         [expr {$best_distance / double($dbu)}]]
 }
 
-# Constraints again, now that port budgets can count from the tree's mean arrival
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-hold_budgets_of_all_modes
-estimate_parasitics -placement
-report_clock_trees tree
-
-# Chain heads
-# scan_in reaches its chain in shift alone, which the flow does not time, so each chain head gets a
-# delay cell for its hold there (without it the first layout missed by up to 9 ps at FF).
-foreach gate [get_cells u_scan_in_and_*] {
-    set head [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/Y]]]
-    insert_buffer -buffer_cell $::env(CHAIN_HEAD_DELAY_CELL) -net $head -buffer_name scan_in_delay \
-        -net_name scan_in_delayed
-}
-set_dont_touch [get_cells scan_in_delay*]
-
-# Setup, then hold with the delay cells freed
-repair_design
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_dont_use $::env(HOLD_DELAY_CELLS)
-detailed_placement
-check_placement -verbose
-
-foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $::env(STAGE_DIR)/grid_$net.rpt
-}
-
-estimate_parasitics -placement
-report_clock_trees repaired
-report_stage_timing
-write_stage
+write_db $::env(STAGE_DIR)/tree.odb

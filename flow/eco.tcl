@@ -1,7 +1,6 @@
 # ECO on the routed database: the last setup, hold and slew repairs on extracted wires
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-hold_budgets_of_all_modes
 use_extraction_rules $::env(RCX_RULES)
 
 extract_for_timing

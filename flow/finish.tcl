@@ -1,7 +1,6 @@
 # Fill, the final database and DEF, netlist and parasitics
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-hold_budgets_of_all_modes
 use_extraction_rules $::env(RCX_RULES)
 
 # Fillers in every gap of the rows, so that the wells run through

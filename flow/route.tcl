@@ -1,7 +1,6 @@
 # Routing: global route, repair on its wires, antennas, detailed route
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-hold_budgets_of_all_modes
 use_extraction_rules $::env(RCX_RULES)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -8,9 +8,16 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_extra_rules $::env(RULE_LEF)
-# The slow corner alone, or the corners that CORNERS names
+# The slow corner alone, or the corners that CORNERS names. With MODES, every library is read once and
+# each pair of mode and corner becomes a scene of its own below.
 set corner_libraries {slow WC_LIB_FILES typical TC_LIB_FILES fast BC_LIB_FILES}
-if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+if {[info exists ::env(MODES)]} {
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([dict get $corner_libraries $corner]) {
+            read_liberty $lib
+        }
+    }
+} elseif {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
     define_corners {*}$::env(CORNERS)
     foreach corner $::env(CORNERS) {
         foreach lib $::env([dict get $corner_libraries $corner]) {
@@ -40,7 +47,7 @@ proc inst_name {inst} {
 
 # Constraints
 # A query in the SDC that matches nothing stops the stage, where the timer would only warn.
-proc read_sdc_strict {file} {
+proc read_sdc_strict {file {mode ""}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::strict_$query
@@ -53,7 +60,11 @@ proc read_sdc_strict {file} {
         }]
     }
     try {
-        read_sdc $file
+        if {$mode eq ""} {
+            read_sdc $file
+        } else {
+            read_sdc -mode $mode $file
+        }
     } finally {
         foreach query $queries {
             rename ::$query {}
@@ -61,20 +72,40 @@ proc read_sdc_strict {file} {
         }
     }
 }
-read_sdc_strict $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
+# Every mode at every corner (MODES, from the clock tree on), each with its own constraints, or the
+# full-rate constraints alone (SDC_FILE). The scenes are named mode_corner, and the first mode is left
+# as the mode of later commands.
+proc read_constraints {} {
+    if {![info exists ::env(MODES)]} {
+        read_sdc_strict $::env(SDC_FILE)
+        return
+    }
+    foreach mode $::env(MODES) {
+        set_mode $mode
+        foreach corner $::env(CORNERS) {
+            define_scene ${mode}_$corner -mode $mode -liberty $::env([dict get $::corner_libraries $corner])
+        }
+    }
+    foreach mode $::env(MODES) {
+        read_sdc_strict [file join $::env(CONSTRAINTS_DIR) $mode.sdc] $mode
+    }
+    set_mode [lindex $::env(MODES) 0]
+}
 
 # Stages after the clock tree set clock_tree_built before this file, so that port budgets count from
 # the tree's mean arrival and the clocks are propagated
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+proc propagate_clocks {} {
+    foreach mode [expr {[info exists ::env(MODES)] ? $::env(MODES) : {{}}}] {
+        if {$mode ne ""} { set_mode $mode }
+        set_propagated_clock [all_clocks]
+    }
+    if {[info exists ::env(MODES)]} { set_mode [lindex $::env(MODES) 0] }
 }
 
-# Hold is repaired and reported against the least input delay of all modes: shift budgets the FRL inputs
-# from 0 ps over the same tree, where full and half give them 50 ps. For the flow's timing alone, never
-# for a written view.
-proc hold_budgets_of_all_modes {} {
-    set_input_delay {*}[at_mean_arrival frl_clk] -min 0 [get_ports {frl_rx_data[*] frl_rx_valid[*]}]
+read_constraints
+source $::env(SET_RC_TCL)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    propagate_clocks
 }
 
 # Scan flops may be sized; everything else barred in synthesis stays barred
@@ -140,9 +171,38 @@ proc write_stage {} {
     write_def $::env(STAGE_DIR)/$::env(DESIGN_NAME).def
 }
 
+# Worst setup slack at the slow corner and worst hold slack at each corner, for every mode
+proc report_mode_timing {} {
+    if {![info exists ::env(MODES)]} return
+    set report [open $::env(STAGE_DIR)/timing_modes.rpt w]
+    set heading [format "%-6s %12s %12s" mode "setup slow" "setup TNS"]
+    foreach corner $::env(CORNERS) {
+        append heading [format " %12s" "hold $corner"]
+    }
+    puts $report "$heading   (ps)"
+    foreach mode $::env(MODES) {
+        set line [format "%-6s %12.1f %12.1f" $mode [worst_slack -max -scene ${mode}_slow] \
+            [total_negative_slack -max -scene ${mode}_slow]]
+        foreach corner $::env(CORNERS) {
+            append line [format " %12.1f" [worst_slack -min -scene ${mode}_$corner]]
+        }
+        puts $report $line
+    }
+    close $report
+    puts [read_file $::env(STAGE_DIR)/timing_modes.rpt]
+}
+
+proc read_file {name} {
+    set file [open $name]
+    set text [read $file]
+    close $file
+    return $text
+}
+
 # Setup and hold slack by path group (each capturing clock, and the bounded crossings), failing endpoints
 # by unit, the share of SLVT cells, and the worst paths of each group
 proc report_stage_timing {} {
+    report_mode_timing
     set report [open $::env(STAGE_DIR)/timing_summary.rpt w]
     set units {}
     foreach {check delay} {setup max hold min} {

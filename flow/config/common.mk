@@ -42,6 +42,10 @@ export TC_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),\
 # WC_LIB_FILES, typical TC_LIB_FILES, fast BC_LIB_FILES
 TREE_CORNERS := slow fast
 
+# Modes timed and repaired from the clock tree on, each with its constraints in CONSTRAINTS_DIR
+TREE_MODES := full half shift
+export CONSTRAINTS_DIR := constraints
+
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 # Extraction rules, from the routed stages on
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -51,7 +55,7 @@ export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
 # clock gates only where the RTL places them, and DFFHQx4 has no scan twin.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
-# Functional constraints at full rate; the flow times the slowest corner against them
+# Functional constraints at full rate, which time the stages before the clock tree at the slow corner
 export SDC_FILE := constraints/full.sdc
 export SDC_HELPER_DIR := /opt/signoff
 

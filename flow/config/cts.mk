@@ -10,12 +10,9 @@ export CTS_MAX_SKEW := 40
 # Clock wires are estimated as M5, where the long clock wires go, not at the platform's mean of all layers
 export CTS_WIRE_LAYER := M5
 
-# Repair after the tree, at the slow and fast corners, in ps
+# Repair after the tree, in every mode at the slow and fast corners, in ps
 export CTS_SETUP_MARGIN := 15
 export HOLD_SLACK_MARGIN := 8
 
 # Delay cells, barred elsewhere, serve hold repair alone: the SRAM inputs need about 50 ps of hold
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-
-# Delay cell at the head of each scan chain, whose hold only shift checks
-export CHAIN_HEAD_DELAY_CELL := HB2xp67_ASAP7_75t_L
