@@ -167,6 +167,17 @@ runs/$(DESIGN).png: $(BUILD)/final/$(DESIGN).gds scripts/picture.py
 	@mkdir -p $(@D)
 	$(call KLAYOUT_RUN,scripts/picture.py) -rd gds_file=$< -rd out_file=$@
 
+# The floorplan picture: cells coloured by unit, macros named. KLayout's Qt layer draws its text, so it runs
+# with a window system that needs no display.
+.PHONY: floorplan_picture
+floorplan_picture: runs/$(DESIGN)_floorplan.png
+
+runs/$(DESIGN)_floorplan.png: $(BUILD)/final/$(DESIGN).odb scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/floorplan_picture.py \
+		-rd def_file=$(BUILD)/final/$(DESIGN).def -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+		-rd out_file=$@
+
 # Targets that sign-off does not measure, held to the final layout: utilization, outline, SLVT share and
 # pin sides, and the insertion delay and skew of each clock domain in every mode (skew at both corners
 # in full, where the functional and scan clocks share their trees)

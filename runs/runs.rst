@@ -20,7 +20,7 @@ record, run                            commit            stage        WNS (ps)  
 03_clock_tree_route, run 4             before 3ea140b    GDS          +108.5 / +115.9     0       +7.5 / +7.4         0         0     64,600, 53.9%
 05_via_rule_signoff, rule and caps     3ea140b           GDS          +107.9 flow         0       +7.4 flow           0         8     64,651, 53.8%
 05_via_rule_signoff, whole sign-off    8620750           sign-off     +115.3 sign-off     0       +7.4 sign-off       0         0     64,651, 53.8%
-05_via_rule_signoff, SIGNOFF PASS     ef138b4           sign-off     +115.3 sign-off     0       +7.4 sign-off       0         0     64,651, 53.8%
+05_via_rule_signoff, SIGNOFF PASS      ef138b4           sign-off     +115.3 sign-off     0       +7.4 sign-off       0         0     64,651, 53.8%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell
@@ -28,3 +28,10 @@ edges one track over the adjusted capacity, all with free tracks beside them, wh
 resolved (overflow 0 after detailed routing). The router's 8 in record 05 are pairs of V1 cuts that
 its stricter V1 rule counts beside three reset synchronizer cells, and sign-off's routing check
 counts 0.
+
+The routed layout of record 05, with the routing layers M2 to M7 in their own colours, is drawn from
+the GDS by ``make picture`` (scripts/picture.py). The floorplan picture at the top of the README comes
+from the same layout's DEF through ``make floorplan_picture`` (scripts/floorplan_picture.py).
+
+.. image:: rajang_pcon.png
+   :alt: routed layout of record 05

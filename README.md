@@ -8,7 +8,10 @@ multi-stream transport stream on four DisplayPort lanes. It is one flat ASAP7 bl
 with a 1.0 GHz core, and 6 Gbps FRL into UHBR10 with every functional clock halved. Scan shift is
 the third mode.
 
-![routed layout](runs/rajang_pcon.png)
+![floorplan of the routed layout: cells coloured by unit, macros named](runs/rajang_pcon_floorplan.png)
+
+*Floorplan of the routed layout, drawn by `make floorplan_picture` (scripts/floorplan_picture.py).
+The routed picture is in [runs/](runs/runs.rst).*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in
