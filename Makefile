@@ -220,6 +220,27 @@ targets_cases: $(BUILD)/final/$(DESIGN).odb
 	done < tests/cases/clock_targets/expected_failures.txt
 	@echo "clock_targets failed the bad layout on every planted fault"
 
+# Insertion delay of frl_clk and dp_clk from their pins in each mode at the slow and fast corners, for the
+# integration notes. It reads the constraints without driving cells that the Liberty views come from.
+STA := sta
+INSERTION_LIBS_slow = $(WC_LIB_FILES)
+INSERTION_LIBS_fast = $(BC_LIB_FILES)
+INSERTION_RUNS := $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+
+.PHONY: clock_insertion
+clock_insertion: $(foreach run,$(INSERTION_RUNS),$(BUILD)/targets/insertion_$(run).log)
+	@for log in $^; do sed -n '/^clock /,$$p' $$log; done
+
+$(BUILD)/targets/insertion_%.log: $(BUILD)/final/$(DESIGN).odb scripts/clock_insertion.tcl \
+                                  $(foreach mode,common $(MODES),$(VIEWS)/constraints/$(mode).sdc)
+	@mkdir -p $(@D)
+	@echo "clock insertion: $*"
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		LIB_FILES="$(INSERTION_LIBS_$(word 2,$(subst _, ,$*)))" NETLIST=$(BUILD)/final/$(DESIGN).v \
+		SPEF=$(BUILD)/final/$(DESIGN).spef CONSTRAINTS_DIR=$(VIEWS)/constraints \
+		$(STA) -no_init -exit scripts/clock_insertion.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+
 # Floorplan and scan targets held against the placed design, and the check seen to fail on a bad case
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(call OPENROAD_PYTHON,scripts/check_floorplan.py) $(BUILD)/place/$(DESIGN).def
