@@ -68,8 +68,9 @@ time (no source, link training). The block then only holds the FRL side, and the
 the DP side go on.
 
 frl_clk and dp_clk reach their registers within 350 ps of the clock pin in both functional modes,
-mux included. core_clk and cfg_clk have no such limit, and their insertion is in the Liberty views.
-The skew at each domain's registers stays within 80 ps.
+mux included. On the delivered layout the latest of them sees the edge about 220 ps after the pin at
+the slow corner (see `Clock insertion`_). core_clk and cfg_clk have no such limit, and their
+insertion is in the Liberty views. The skew at each domain's registers stays within 80 ps.
 
 
 Clock selects and rate switch
@@ -79,19 +80,37 @@ core_clk_sel and dp_clk_sel choose the full-rate tap at 0 and the half-rate tap 
 asynchronous and may change at any time and in any phase, including back before a switch has
 finished. A switch takes about two cycles of the old tap and three of the new one, during which the
 domain's clock pauses without any short pulse, and STATUS shows its end (core_clk_is_half,
-dp_clk_is_half). While core_rst_n or dp_rst_n is low, that mux runs on its full-rate tap whatever its
-select, and it moves to the selected tap after the release.
+dp_clk_is_half) within 3 cfg_clk cycles. While core_rst_n or dp_rst_n is low, that mux runs on its
+full-rate tap whatever its select, and it moves to the selected tap after the release.
 
-The core must run at full rate whenever the FRL or the DP side does. The order of a rate change is
-therefore fixed:
+The core must run at full rate whenever the FRL or the DP side does, so a rate change follows a fixed
+order. The chip's control drives the selects, the resets and the PHYs, software polls STATUS through
+the register port between the steps, and all four taps keep running throughout.
 
-* full to half: the HDMI link drops to 6 Gbps and dp_clk_sel goes to 1 first, and core_clk_sel goes to
-  1 last,
-* half to full: core_clk_sel goes to 0 first, then the HDMI link and dp_clk_sel.
+From full to half rate:
 
-Software waits for each STATUS bit before the next step and programs a new slot allocation for the
-new link rate. The full sequence is in *Rajang-PCON ports and registers*, section Rate switch. A wrong
-order is not harmful to the chip but loses data until the order is restored, and shows in FLAGS.
+#. Software clears CONTROL.stream_enable if the stream should stop cleanly.
+#. The HDMI receive PHY retrains the link to 6 Gbps. If the PHY can put short pulses on frl_clk while
+   it relocks, frl_rst_n is held low from the start of the retraining until frl_clk runs steadily at
+   166.7 MHz. Software waits for STATUS.frl_locked = 1.
+#. dp_clk_sel goes to 1, and the DP transmit PHY moves to UHBR10 and captures on dp_clk_half.
+   Software waits for STATUS.dp_clk_is_half = 1.
+#. core_clk_sel goes to 1, and software waits for STATUS.core_clk_is_half = 1.
+#. Software writes SLOT_RANGE and SLOT_ALLOC for the new link rate, writes ALLOC_TRIGGER, waits for
+   STATUS.alloc_applied = 1 and sets CONTROL.stream_enable.
+
+From half to full rate:
+
+#. core_clk_sel goes to 0, and software waits for STATUS.core_clk_is_half = 0.
+#. The HDMI link retrains to 12 Gbps, with frl_rst_n held as in step 2 above. dp_clk_sel goes to 0,
+   and the DP transmit PHY moves to UHBR20 and captures on dp_clk_full. Software waits for
+   STATUS.frl_locked = 1 and STATUS.dp_clk_is_half = 0.
+#. Software programs and triggers the allocation as in step 5 above.
+
+This is the sequence of *Rajang-PCON ports and registers*, section Rate switch, with the pins and
+PHYs added. A wrong order does the chip no harm, but data are lost until the order is restored, and
+FLAGS shows it (frl_overflow when the FRL side runs faster than the core, dp_underflow when the DP
+side does).
 
 
 Resets
@@ -102,12 +121,30 @@ any time, for any width and in any order, and each resets its own domain alone. 
 two of its own clock edges after its pin rises. The register port takes its first request at the third
 rising cfg_clk edge after cfg_rst_n rises.
 
-At power-up, hold all four low until the clocks that are running are stable. frl_rst_n may be released
-while frl_clk is still stopped, since the frl domain then leaves reset on its first edges. Hold
-frl_rst_n low while the HDMI PHY may put short pulses on frl_clk, for example while it relocks at a new
-rate. A cfg reset returns every register to its default and stops the stream, so software must program
-the block again after it. A reset of the frl, core or dp domain alone is recovered by the block itself,
-and the stream resumes at a line start. In test_mode the reset pins reach the logic directly.
+At power-up:
+
+#. Hold all four resets low, and test_mode and scan_en at 0. The selects may have any value, because
+   both muxes run on their full-rate taps while core_rst_n and dp_rst_n are low.
+#. Start core_clk_full, core_clk_half, dp_clk_full, dp_clk_half and cfg_clk, and wait until they are
+   stable. frl_clk may still be stopped.
+#. Release cfg_rst_n, core_rst_n and dp_rst_n in any order. Release frl_rst_n with them unless the
+   HDMI PHY may still put short pulses on frl_clk, and otherwise once frl_clk is steady. With frl_clk
+   stopped, the frl domain leaves reset on its first edges.
+#. From the third rising cfg_clk edge after cfg_rst_n rises, software may access the registers. It
+   waits for STATUS.core_xfer_busy and dp_xfer_busy to read 0, and for frl_xfer_busy too if frl_clk
+   runs, since a domain whose clock is stopped keeps its busy bit at 1.
+#. Software programs the expected timing (H_ACTIVE to V_SYNC), the slot allocation (SLOT_RANGE,
+   SLOT_ALLOC, then ALLOC_TRIGGER) and CONTROL (frl_enable, scramble_enable, stream_enable).
+
+To start at half rate, set both selects to 1 before core_rst_n and dp_rst_n rise, and wait for
+STATUS.core_clk_is_half and dp_clk_is_half before step 5. Nothing flows before step 5, so the two
+switches may end in either order.
+
+A cfg reset returns every register to its default and stops the stream, so software must program the
+block again after it (steps 4 and 5). A reset of the frl, core or dp domain alone is recovered by the
+block itself, and the stream resumes at a line start. Hold frl_rst_n low while the HDMI PHY may put
+short pulses on frl_clk, for example while it relocks at a new rate. In test_mode the reset pins reach
+the logic directly.
 
 
 Register port
@@ -181,7 +218,8 @@ driven by BUFx4_ASAP7_75t_R and every output as loaded by 5 fF. For the blocks a
 
 Since the clock reaches the frl and dp port registers at most 350 ps after the clock pin, the PHY
 wrappers can place their own launch and capture against the clock pin with that figure. The measured
-insertion of each delivered database is in its Liberty views.
+insertion of the delivered layout is under `Clock insertion`_, and that of each delivered database is
+in its Liberty views.
 
 
 What the PHY wrappers must provide
@@ -211,13 +249,103 @@ unchecked. The PHY wrappers and any other block of the chip that meets these str
 *Rajang-PCON specification*, section Own choices and conformance.
 
 
+Pins and supplies
+=================
+
+.. image:: ../runs/rajang_pcon_floorplan.png
+   :alt: floorplan of the routed layout, cells coloured by unit, macros named
+
+The die is 231.606 x 144.72 um with its origin at the south-west corner, and the core is inset by
+2.16 um on every side. Signal pins are 84 x 24 nm shapes on M4 on the west and east edges and 24 x 84
+nm shapes on M5 on the north edge, and the south edge has none. The floorplan fixes the clock pins and
+gives every other group an edge or a stretch of the north edge, in which the pin placer chooses the
+order. Within a bus that order is not the lane order, so the delivered LEF is the reference for each
+pin's position. The spans below are those of the routed layout of commit ef138b4 (record 05).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - edge
+     - layer
+     - pins, from south to north or from west to east
+     - span along the edge (um)
+   * - west
+     - M4
+     - frl_rx_data (144 pins) and frl_rx_valid (4), mixed
+     - y 82.7 to 137.5
+   * - east
+     - M4
+     - dp_tx_data (128)
+     - y 40.8 to 96.2
+   * - north
+     - M5
+     - frl_clk
+     - x 30.6
+   * - north
+     - M5
+     - reg_wdata (32), spread over the middle of the edge
+     - x 55.9 to 159.4
+   * - north
+     - M5
+     - frl_rst_n
+     - x 95.7
+   * - north
+     - M5
+     - scan_clk, core_clk_sel, core_rst_n
+     - x 115.8 to 116.0
+   * - north
+     - M5
+     - scan_in (8), scan_out (8), test_mode
+     - x 124.3 to 130.1
+   * - north
+     - M5
+     - core_clk_full, core_clk_half
+     - x 132.0 and 133.0
+   * - north
+     - M5
+     - cfg_rst_n, scan_en
+     - x 141.4 and 146.7
+   * - north
+     - M5
+     - reg_irq, reg_addr (16), reg_rdata (32), reg_write, reg_req, reg_ack, reg_err, with cfg_clk
+       at x 159.8
+     - x 150.8 to 163.9
+   * - north
+     - M5
+     - dp_rst_n, dp_clk_sel
+     - x 174.3 and 174.4
+   * - north
+     - M5
+     - dp_clk_full, dp_clk_half
+     - x 218.6 and 219.6
+
+The block has one supply pair. VDD and VSS are each brought out as seven M8 straps, 1.6 um wide, that
+run east to west over the whole core (x 2.16 to 229.446 um). A VSS strap lies 3.6 um south of each
+VDD strap, and the pairs repeat every 21.6 um. The chip's grid should connect to them along their
+length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - pin
+     - layer
+     - strap centres, y (um)
+   * - VDD
+     - M8
+     - 8.76, 30.36, 51.96, 73.56, 95.16, 116.76, 138.36
+   * - VSS
+     - M8
+     - 5.16, 26.76, 48.36, 69.96, 91.56, 113.16, 134.76
+
+
 Power
 =====
 
-The block has one supply pair, VDD and VSS, brought out as M8 straps across its whole width. The chip's
-grid should connect to them along their length. The block's own static drop stays within 3% per rail
-(21 mV at 0.70 V), measured from these pins, and the chip's drop down to the pins is the chip's own
-share, which adds to it. The drop is computed with these macro powers:
+The block's own static drop stays within 3% per rail (21 mV at 0.70 V), measured from its supply
+pins, and the chip's drop down to the pins is the chip's own share, which adds to it. The drop is
+computed at the workload's power, with these macro powers from the specification:
 
 .. list-table::
    :header-rows: 1
@@ -241,39 +369,186 @@ share, which adds to it. The drop is computed with these macro powers:
      - 1.5 mW
 
 Most of this current is drawn along the middle of the south edge, under the line-buffer banks. The
-block's full power at full rate comes from its workload run and is stated with each delivery. Use that
-figure for the chip's grid, since the macros are only part of it.
+block's full power at full rate comes from its workload run and is stated with each delivery (see
+`Power and IR drop`_). Use that figure for the chip's grid, since the macros are only part of it.
 
 
 Hand-off views
 ==============
 
+``make views`` builds the views from a clean checkout into build/views/, and release copies of the
+LEF and the Liberty files are committed in views/ at the root of the repository. A corner is slow
+(SS, 0.63 V, 100 C), typical (TT, 0.70 V, 0 C) or fast (FF, 0.77 V, 25 C).
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 50
+   :widths: 34 22 44
 
-   * - view
-     - corners and modes
+   * - file
+     - views
      - content
-   * - GDS
-     - one
-     - the merged layout of the block
-   * - LEF
+   * - rajang_pcon.lef (build/views/ and views/)
      - one
      - outline, pins (M4 west and east, M5 north, M8 supplies) and obstructions
-   * - Liberty
-     - SS, TT and FF, each for full and half
-     - the timing abstract, one corner per file, with port timing and clock insertion
-   * - netlist
+   * - rajang_pcon_<mode>_<corner>.lib (build/views/ and views/)
+     - nine, mode full, half or shift at corner slow, typical or fast
+     - the timing model of the block in one mode at one corner, with port timing and clock insertion
+   * - rajang_pcon_<mode>.sdc (build/views/)
+     - three, full, half and shift
+     - the block's constraints of each mode, as the layout was signed off with them
+   * - rajang_pcon.v (build/views/)
      - one
      - the final Verilog netlist with the scan chains
-   * - SPEF
+   * - rajang_pcon.spef (build/views/)
      - one
      - extracted parasitics of the final layout
-   * - SDC
-     - full, half and shift
-     - the block's constraints for each mode, sharing a common part
+   * - rajang_pcon.gds (build/views/)
+     - one
+     - the merged layout of the block
 
-All views are built by make from a clean checkout, as the README describes. Timing inside the block
-rests on the SRAM macros' typical-only Liberty, derated by 10% at sign-off, so the figures of the
-macro paths are estimates.
+Timing inside the block rests on the SRAM macros' typical-only Liberty, derated by 10% either way at
+sign-off. The macro arcs in the slow and fast views therefore come from the typical data, and the
+figures of the macro paths are estimates.
+
+Using the timing views
+----------------------
+
+Each Liberty file was written from the routed netlist and parasitics with one mode's SDC and one
+corner's libraries alone. That SDC is constraints/<mode>.sdc without its set_driving_cell lines,
+because a timing model counts the driver of each port, the clock ports included, into its arcs. The
+arcs therefore start at the block's pins, and the cells of the chip that drive those pins add their
+own delay in the chip's timing run.
+
+* rajang_pcon_full_<corner>.lib goes with the chip's full-rate constraints, rajang_pcon_half_<corner>.lib
+  with its half-rate constraints and rajang_pcon_shift_<corner>.lib with its shift constraints. The
+  modes differ in the tap that each glitch-free mux passes and in the case analysis on test_mode and
+  scan_en, so the arcs and the clock insertion of one mode do not hold in another.
+* One timing session loads one corner, with the chip's libraries of the same corner (in a tool that
+  runs several corners at once, one scene per corner, each with its own block view).
+* rajang_pcon_<mode>.sdc serves a timing run of the block from its netlist and SPEF, and lets the chip
+  team read the budgets. It keeps the drivers and loads that the block assumes at its ports, so it is
+  not merged into the chip's constraints as it is.
+
+The chip provides the rest:
+
+* Port budgets. Inputs arrive and outputs are taken within the budgets of *Rajang-PCON ports and
+  registers*, section Ports (see `Port budgets`_). With the chip's clocks propagated to the block's
+  clock pins, the chip's timing run checks them against the Liberty arcs.
+* Driving cells. Every input is driven by a cell no weaker than BUFx4_ASAP7_75t_R, and every output
+  sees at most 5 fF. The block's paths from and to its pins were signed off with these.
+* Clock latency. The chip's clock trees end at the block's clock pins, and the block's own insertion
+  is in each Liberty file. The chip sets no ideal latency for the block's registers on top of it. The
+  PHY wrappers place their launch and capture against the clock pins with the figures under `Clock
+  insertion`_, and the register fabric balances its cfg_clk to the block's cfg_clk insertion in the
+  Liberty file.
+
+Note that the clock-tree arcs of a tap pin (core_clk_full, core_clk_half, dp_clk_full, dp_clk_half)
+take their minimum from the glitch-free mux's own flops, which the tap clocks directly, and their
+maximum from the registers behind the mux. In the full-mode view at the slow corner of the layout of
+commit ef138b4, for example, dp_clk_full reads about 21 ps minimum and 208 ps maximum at the fastest
+input transition, and the tap that the mode does not select reaches the mux's flops alone
+(dp_clk_half about 22 ps). The spread of the dp registers is therefore taken from `Clock insertion`_,
+not from those arcs.
+
+
+Figures of the delivered layout
+===============================
+
+The figures below belong to one layout and are refreshed together with each delivery. They are
+those of the routed layout of commit ef138b4, signed off in record 05 of the runs.
+
+Clock insertion
+---------------
+
+The insertion delay runs from the clock pin to the clock pins of the domain's registers, the
+glitch-free mux and the scan clock mux included. It is measured with each mode's SDC without driving
+cells, as the Liberty views are written, so no external driver is counted, and the early figure
+carries the constraints' early derate (0.95) and the late one their late derate (1.05). The frl
+domain has 3,107 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain 1,133,
+of which 128 drive dp_tx_data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - mode
+     - from the pin to
+     - slow, min to max (ps)
+     - fast, min to max (ps)
+   * - full
+     - frl_clk, every frl register
+     - 154.7 to 206.3
+     - 93.7 to 120.4
+   * - full
+     - frl_clk, FRL port registers
+     - 162.0 to 195.9
+     - 94.5 to 113.4
+   * - full
+     - dp_clk_full, every dp register
+     - 180.4 to 218.7
+     - 106.7 to 129.2
+   * - full
+     - dp_clk_full, DP port registers
+     - 182.0 to 217.7
+     - 107.5 to 128.8
+   * - half
+     - frl_clk, every frl register
+     - 154.7 to 206.3
+     - 93.7 to 120.4
+   * - half
+     - frl_clk, FRL port registers
+     - 162.0 to 195.9
+     - 94.5 to 113.4
+   * - half
+     - dp_clk_half, every dp register
+     - 174.5 to 213.1
+     - 103.5 to 126.3
+   * - half
+     - dp_clk_half, DP port registers
+     - 176.2 to 212.2
+     - 104.3 to 125.9
+   * - shift
+     - scan_clk, every frl register
+     - 113.8 to 158.3
+     - 69.0 to 91.5
+   * - shift
+     - scan_clk, every dp register
+     - 89.8 to 113.2
+     - 53.8 to 67.8
+
+frl_clk passes only the scan clock mux, so its figures are the same in full and half. The sign-off
+target script (scripts/clock_targets.tcl) measures with the constraints' BUFx4 driver on the clock
+pin, and reads 218.0 ps (frl_clk) and 247.4 ps (dp_clk) at the slow corner in full, against the limit
+of 350 ps. The table comes from
+
+.. code-block:: text
+
+   make clock_insertion
+
+which runs scripts/clock_insertion.tcl in OpenSTA on build/final/rajang_pcon.v and its SPEF for every
+mode at the slow and fast corners, and writes build/targets/insertion_<mode>_<corner>.log.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - value
+     - source
+   * - power, workload at full rate
+     - 68.3 mW
+     - runs/signoff.csv (power_mw), record 05
+   * - of which the macros
+     - 45.3 mW
+     - record 05
+   * - static IR drop, worst rail
+     - 16.3 mV, 2.33% (limit 3%)
+     - record 05
+
+Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every
+corner come from the typical view, and the IR drop takes the macros at the specification's figures
+above. The power is that of the workload run at full rate, and the drop is judged at the typical
+corner (0.70 V).
