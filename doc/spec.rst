@@ -1188,10 +1188,17 @@ These are planning figures. The outline is fixed at RTL freeze from the area mea
 tree and hold repair, not from synthesis, because those steps add 5,000 to 7,000 cells.
 
 The RTL was frozen at commit e7f1286. On the routed layout of that RTL signed off in record 05 of
-the runs, the cells take 10,348 um2 after the clock tree and hold repair (64,651 placed cells), and
-cells, taps and macros fill 53.8% of a core of 227.29 x 140.40 um (31,911 um2) inside a die of
-231.61 x 144.72 um (1.600:1). This outline replaces the planning figures above. Later RTL changes need a reason from a
-report, a review or a failing test.
+the runs (commit ef138b4), the cells take 10,348 um2 after the clock tree and hold repair (64,651
+placed cells), and cells, taps and macros fill 53.8% of a core of 227.29 x 140.40 um (31,911 um2)
+inside a die of 231.61 x 144.72 um (1.600:1). This outline replaces the planning figures above.
+
+The outline is now frozen at those figures. The die is 231.606 x 144.72 um, and the core spans x 2.16
+to 229.446 um and y 2.16 to 142.56 um, which is 4,209 sites of 0.054 um by 520 rows of 0.27 um.
+flow/config/floorplan.mk sets them as DIE_AREA and CORE_AREA, so the floorplan no longer derives the
+outline from the cell area at every build. A rebuild thus keeps the pins, the supply straps and the
+macro row where the delivered LEF and *Rajang-PCON integration notes* put them, and the utilization
+follows the cell area instead. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 .. list-table::
    :header-rows: 1
@@ -1217,6 +1224,69 @@ report, a review or a failing test.
      -
      - 7
      - 6,691.3
+
+Placed cells
+------------
+
+The placed cell count is every standard cell of the layout except fill, taps (tap and end-cap cells)
+and the seven macros. The routed layout of record 05 has 64,651, against about 50,000 in the plan.
+The synthesized netlist of the same RTL has 55,872 cells, and the flow adds the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - kind
+     - synthesized netlist
+     - routed layout
+   * - logic in the units
+     - 41,008
+     - 40,610
+   * - flops
+     - 14,813
+     - 14,721 scan flops, 92 not scanned
+   * - clock gates
+     - 28
+     - 28
+   * - tie cells
+     - 2
+     - 65
+   * - scan port gates and other top-level cells
+     - 21
+     - 34
+   * - clock tree buffers
+     - 0
+     - 647
+   * - hold delay cells
+     - 0
+     - 5,266
+   * - repair buffers
+     - 0
+     - 2,634
+   * - port buffers
+     - 0
+     - 358
+   * - gates remapped by timing repair
+     - 0
+     - 196
+   * - placed cells
+     - 55,872
+     - 64,651
+   * - not counted: taps, fill
+     -
+     - 4,926, 454,344
+
+The count is above the plan for two reasons. First, the units came out of synthesis 6,700 cells above
+their estimates (55,850 against the 49,150 of the table under `Design overview`_). The deframer has
+12,241 cells against 6,500, the FRL receive 9,074 against 5,000, the register port 4,655 against
+3,000 and the two crossings 7,417 against 5,500, while the RS decoder has 7,351 against 14,000
+(record 02 gives the reasons). Second, the flow adds 8,779 cells, more than the 5,000 to 7,000
+planned, and most of them are hold delay cells. Of the 5,266 hold delay cells, 4,158 sit in front of
+scan inputs, 3,345 of them in the two crossing FIFOs, where a chain runs from one FIFO entry to the
+next and every entry has its own clock gate. 463 feed macro inputs and 645 functional paths. Repair
+buffers, the clock tree, port buffers and tie cells make up the rest, and repair removes about 400
+cells inside the units. ``python3 scripts/cell_kinds.py build/final/rajang_pcon.def
+build/synth/rajang_pcon.v`` gives these counts.
 
 Macro placement
 ---------------
