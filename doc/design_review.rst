@@ -109,8 +109,8 @@ fix below is in the specification, and each row names the test or run that cover
      - A select rising at 0.05 ns and falling at 2.7 ns gave a 0.1 ns low pulse at the clock mux
        output.
      - moderate
-     - A side that has started finishes enabling before it can stop (chain 00, 10, 11, 01, 00), and
-       starts only when both stages of the other side are 0.
+     - The two sides pass a token through two-flop synchronizers, and only its holder may open its
+       gate; the mux is also simulated on the routed netlist with the layout's delays (make mux_sdf).
      - tests/clk_mux
    * - DR14
      - A new slot range taken over in the middle of an MTP made the sink drop the words in the new

@@ -893,110 +893,93 @@ Glitch-free mux
 ---------------
 
 Each glitch-free mux (``clk_gf_mux``) takes two free-running taps and an asynchronous select
-(core_clk_sel or dp_clk_sel, 0 for the full-rate tap A and 1 for the half-rate tap B). Each side has
-a two-flop enable chain clocked by its own tap. The kit's ICG gates each tap with its side's second
-stage, and the two gated clocks are ORed (cell ``u_or``). The chain of side A moves as follows, and
-side B is its mirror with sel in place of ~sel:
+(core_clk_sel or dp_clk_sel, 0 for the full-rate tap A and 1 for the half-rate tap B). The two sides
+pass a token between them, and only the side that holds it may open its clock gate. The kit's ICG
+gates each tap with its side's enable flop, and the two gated clocks are ORed (cell ``u_or``).
 
-* stage1 becomes 1 when ~sel and the other side is idle (both of its stages 0), and stays 1 while
-  stage2 is still 0,
-* stage2 follows stage1 one edge later.
+Each side has, all clocked by its own tap:
 
-A side that has started therefore always finishes enabling before it can stop, and its chain runs
-00, 10, 11, 01, 00 (stage1 then stage2). That moves one bit per edge. The other side reads this
-side's busy signal, the OR of the two stages, without synchronization into its own first stage,
-and with one bit changing per edge the OR never dips while the side is active. In the sequence
-10 to 01, which a chain without the hold term takes when the select reverses just after stage1
-rose, both bits change on one edge. The OR can then show a short 0, the other side can start, and
-both gates can be open at once. That is the 0.1 ns pulse of review finding DR13.
+* a two-flop synchronizer of the select (``u_a_sel1``, ``u_a_sel2``), which tells the side whether
+  it is wanted (A when sel is 0, B when sel is 1),
+* a pass bit (``u_a_pass``) that the side toggles to hand the token to the other side,
+* a two-flop synchronizer of the other side's pass bit (``u_a_pass_seen1``, ``u_a_pass_seen2``),
+* the enable of its clock gate (``u_a_enable``).
 
-A side can start only after the other side's stage2 has fallen, and its own gate opens two of its
-edges later. The ICG's latch holds its enable through the high phase, so every pulse that passes is
-a whole pulse of its tap. The only flops that see asynchronous inputs are the two first stages, and
-each has a whole tap period to settle before its stage2 or its gate uses it.
+Side A holds the token while its pass bit equals its copy of B's, and side B while its pass bit
+differs from its copy of A's. A side that holds the token and is wanted sets its enable. A side
+that is not wanted clears its enable, and on the next edge, with the enable low, it toggles its pass
+bit and so gives the token away at once. The other side sees the toggle two or three of its own edges
+later and only then holds the token. It sets its enable if it is wanted, or hands the token straight
+back if the select has reversed meanwhile. The two sides never hold the token together, so the two
+gates are never open together, whatever the select does.
 
-The DR13 case shows how a reversal plays out. Tap A rises at 0, 1, 2 ns and so on, and tap B at
-0.6, 2.6, 4.6 ns and so on. The select rises at 0.05 ns and falls at 2.7 ns.
+The ICG's latch holds its enable through the high phase, so every pulse that passes is a whole pulse
+of its tap. After the old side's last pulse the output stays low for at least half a period of the
+old tap and three edges of the new one. Every flop that samples an asynchronous input is the first
+stage of a two-flop synchronizer. An earlier version with a cross-coupled enable chain passed the
+zero-delay simulation, but on the routed netlist with the layout's delays a reversal of the select
+close to a tap edge let both gates open, with low pulses down to 0.42 ns at the core mux and 0.73 ns
+at the dp mux.
+
+A switch from A to B, with tap A rising at 0, 1, 2 ns and so on and tap B at 0.6, 2.6, 4.6 ns and so
+on, goes as follows when the select rises at 0.05 ns:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 16 16 46
+   :widths: 12 10 22 22 34
 
    * - time (ns)
      - edge
-     - A stages
-     - B stages
+     - A want, enable, pass
+     - B token, want, enable
      - output
    * - before
      -
-     - 11
-     - 00
+     - 1, 1, 0
+     - 0, 0, 0
      - tap A
-   * - 0.6
-     - B
-     - 11
-     - 00
-     - A busy, B waits
-   * - 1.0
-     - A
-     - 01
-     - 00
-     - A pulse 1.0 to 1.5
    * - 2.0
      - A
-     - 00
-     - 00
-     - A pulse 2.0 to 2.5, the last
-   * - 2.6
-     - B
-     - 00
-     - 10
-     - low, B has started
+     - 0, 1, 0
+     - 0, 1, 0
+     - A pulse 2.0 to 2.5 (the select has passed both synchronizers)
    * - 3.0
      - A
-     - 00
-     - 10
-     - low, select is back at 0 but B is busy
-   * - 4.6
-     - B
-     - 00
-     - 11
-     - low, B gate opens in the next low phase
+     - 0, 0, 0
+     - 0, 1, 0
+     - A pulse 3.0 to 3.5, the last
+   * - 4.0
+     - A
+     - 0, 0, 1
+     - 0, 1, 0
+     - low, the token leaves A
    * - 6.6
      - B
-     - 00
-     - 01
-     - B pulse 6.6 to 7.6
+     - 0, 0, 1
+     - 1, 1, 0
+     - low, B holds the token
    * - 8.6
      - B
-     - 00
-     - 00
-     - B pulse 8.6 to 9.6, the last
-   * - 9.0
-     - A
-     - 10
-     - 00
-     - low
-   * - 10.0
-     - A
-     - 11
-     - 00
-     - low, A gate opens in the next low phase
-   * - 11.0
-     - A
-     - 11
-     - 00
-     - A pulses resume
+     - 0, 0, 1
+     - 1, 1, 1
+     - low, B's gate opens in the next low phase
+   * - 10.6
+     - B
+     - 0, 0, 1
+     - 1, 1, 1
+     - B pulses from 10.6
 
-The reversal costs two pulses of tap B while tap A is away for about 9 ns, and no pulse is
-shorter than one of its own tap's. Both taps of a mux must run while its select changes. A stopped tap holds the mux
-in the middle of a switch until it runs again.
+If the select falls again at 2.7 ns, A still gives the token away at 4.0 ns. B holds it from 6.6 ns
+but is no longer wanted, so it hands it back at 8.6 ns, A holds it from 10.0 ns, sets its enable at
+11.0 ns and pulses again from 12.0 ns. No pulse is shorter than one of its own tap's. Both taps of a
+mux must run while its select changes. A stopped tap holds the token until it runs again, and the
+output then stays low.
 
 The mux flops are reset asynchronously by the domain's reset pin (core_rst_n for the core mux,
-dp_rst_n for the dp mux) to side A enabled. While that pin is low the domain runs on the full-rate
+dp_rst_n for the dp mux) to side A holding the token with its gate open. While that pin is low the domain runs on the full-rate
 tap whatever the select, so its synchronous resets take effect, and after release the mux moves to
 the selected tap in the normal sequence. Asserting the pin can cut one pulse short, which only logic
-in reset sees. Side B's second stage is reported as core_clk_is_half and dp_clk_is_half in STATUS.
+in reset sees. Side B's enable is reported as core_clk_is_half and dp_clk_is_half in STATUS.
 The mux flops and gates are not scanned.
 
 Scan clock muxes

@@ -31,9 +31,9 @@ reason = "Event toggles into the register block and the seen copies returned to 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.frl_locked_q", "u_regs.timing_match_q", "u_clk_rst.u_core_mux.u_b_stage2", "u_clk_rst.u_dp_mux.u_b_stage2"]
+from = ["u_regs.frl_locked_q", "u_regs.timing_match_q", "u_clk_rst.u_core_mux.u_b_enable", "u_clk_rst.u_dp_mux.u_b_enable"]
 to = ["u_regs.u_level_sync.stage1_q"]
-reason = "Status levels registered in their own clock (FRL lock, timing match, and the half-rate tap's enable stage of each clock mux, read as clk_is_half), through a two-flop synchronizer in cfg_clk"
+reason = "Status levels registered in their own clock (FRL lock, timing match, and the half-rate tap's gate enable of each clock mux, read as clk_is_half), through a two-flop synchronizer in cfg_clk"
 
 # Configuration and counter-copy handshakes, cleared by the reset link
 
@@ -89,23 +89,23 @@ reason = "Reset pin into its domain's reset synchronizer, which sets both stages
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "dp_rst_n"]
-to = ["u_clk_rst.u_core_mux.u_*_stage*", "u_clk_rst.u_dp_mux.u_*_stage*"]
+to = ["u_clk_rst.u_core_mux.u_*", "u_clk_rst.u_dp_mux.u_*"]
 modes = ["full", "half"]
-reason = "Reset pin into the enable stages of its glitch-free clock mux, which it clears and sets asynchronously so that the full-rate tap runs during reset. With the select at full rate the stages already hold their reset values, so the release changes nothing. A release with the select at half rate starts an ordinary switch through the interlock"
+reason = "Reset pin into the flops of its glitch-free clock mux, which it clears and sets asynchronously so that the full-rate tap holds the token and runs during reset. With the select at full rate the flops already hold their reset values, so the release changes nothing. A release with the select at half rate starts an ordinary hand-over of the token"
 
 # Glitch-free clock muxes
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["core_clk_sel", "dp_clk_sel"]
-to = ["u_clk_rst.u_core_mux.u_*_stage1", "u_clk_rst.u_dp_mux.u_*_stage1"]
-reason = "Clock select into the first enable stage of each side of its glitch-free mux, in that side's own tap. The stage samples the select combined with the other side's two enable stages, so a side starts only when the other has stopped, and this first stage also feeds the other side. The check cannot take that structure for a synchronizer, so it is listed and not verified"
+to = ["u_clk_rst.u_core_mux.u_*_sel1", "u_clk_rst.u_dp_mux.u_*_sel1"]
+reason = "Clock select into each side of its glitch-free mux, through a two-flop synchronizer in that side's tap"
 
 [[crossing]]
-scheme = "other"
-from = ["u_clk_rst.u_core_mux.u_a_stage*", "u_clk_rst.u_core_mux.u_b_stage*", "u_clk_rst.u_dp_mux.u_a_stage*", "u_clk_rst.u_dp_mux.u_b_stage*"]
-to = ["u_clk_rst.u_core_mux.u_*_stage1", "u_clk_rst.u_dp_mux.u_*_stage1"]
-reason = "Interlock of each glitch-free mux: each side's first enable stage samples both stages of the other side in its own tap, and the second stage resynchronizes it before it drives the clock gate. Each chain moves one bit per edge, so the sampled pair never glitches. The check cannot take that structure for a synchronizer, so it is listed and not verified"
+scheme = "synchroniser"
+from = ["u_clk_rst.u_core_mux.u_a_pass", "u_clk_rst.u_core_mux.u_b_pass", "u_clk_rst.u_dp_mux.u_a_pass", "u_clk_rst.u_dp_mux.u_b_pass"]
+to = ["u_clk_rst.u_core_mux.u_*_pass_seen1", "u_clk_rst.u_dp_mux.u_*_pass_seen1"]
+reason = "Token of each glitch-free mux: each side's pass bit, which toggles once a hand-over, through a two-flop synchronizer in the other side's tap"
 
 # Structure
 

@@ -120,7 +120,7 @@ def main():
                         ties[(name, other)] = "1'b0"
         probes[f"{domain}_mux_out"] = (f"{mux}/u_or", "Y")
         probes[f"{domain}_leaf_clk"] = (deepest[1], deepest[2])
-        probes[f"{domain}_is_half"] = (f"{mux}/u_b_stage2", "QN")
+        probes[f"{domain}_is_half"] = (f"{mux}/u_b_enable", "QN")
         print(f"{domain}: {len(tree)} tree cells, {len(leaves)} leaves, deepest {deepest[1]} "
               f"at level {deepest[0]}")
 
@@ -200,10 +200,11 @@ def main():
 
     # SDF entries of the kept cells and of the wires between them and the ports
     known = {sdf_name(name) for name in kept}
-    # The first stage of each enable chain samples the select and the other tap's stages, both
-    # asynchronous, so its setup and hold windows are dropped: a violation there would turn the flop
-    # to x, where the real flop settles to either value within the cycle.
-    first_stages = {f"{mux}/u_{side}_stage1" for mux in MUXES.values() for side in "ab"}
+    # The first stages of each side's synchronizers sample the select and the other tap's pass bit,
+    # both asynchronous, so their setup and hold windows are dropped: a violation there would turn the
+    # flop to x, where the real flop settles to either value within the cycle.
+    first_stages = {f"{mux}/u_{side}_{stage}" for mux in MUXES.values() for side in "ab"
+                    for stage in ("sel1", "pass_seen1")}
     annotated = set()
     wires = 0
     with open(sdf_path) as source, open(os.path.join(output, "clock_part.sdf"), "w") as target:
