@@ -32,8 +32,11 @@ set_false_path -hold -from [get_clocks dp_clk_full] -to [get_clocks dp_clk_half]
 set_false_path -hold -from [get_clocks dp_clk_half] -to [get_clocks dp_clk_full]
 
 # Clock selects
-# The selects are asynchronous and only enter the muxes' synchronizers on both taps: bound them by the
-# faster tap's period and leave hold unchecked.
+# The selects are asynchronous and only enter the muxes' synchronizers on both taps. Each is given a
+# zero input delay on its full-rate tap so that the paths to both synchronizers are timed, bounded by
+# the faster tap's period, with hold unchecked.
+set_input_delay 0 -clock core_clk_full [get_ports core_clk_sel]
+set_input_delay 0 -clock dp_clk_full [get_ports dp_clk_sel]
 set_max_delay -ignore_clock_latency -from [get_ports core_clk_sel] 1000
 set_false_path -hold -from [get_ports core_clk_sel]
 set_max_delay -ignore_clock_latency -from [get_ports dp_clk_sel] 1600
