@@ -133,8 +133,30 @@ place_pin -pin_name cfg_clk -layer $::env(IO_PLACER_V) -location [list [expr {$m
 place_pin -pin_name dp_clk_full -layer $::env(IO_PLACER_V) -location [list [expr {$dp_x - 1}] $die_uy] -force_to_die_boundary
 place_pin -pin_name dp_clk_half -layer $::env(IO_PLACER_V) -location [list [expr {$dp_x + 1}] $die_uy] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [get_ports {frl_rx_data[*] frl_rx_valid[*]}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {dp_tx_data[*]}] -region right:*
+# Lanes up the west and east edges in lane order from the south end, spread evenly over the core's
+# height, each FRL lane's valid after its data
+proc place_lane_pins {names x} {
+    set step [expr {($::core_uy - $::core_ly) / [llength $names]}]
+    set y [expr {$::core_ly + $step / 2}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
+set frl_pins {}
+set dp_pins {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    for {set bit 0} {$bit < 36} {incr bit} {
+        lappend frl_pins "frl_rx_data\[[expr {36 * $lane + $bit}]\]"
+    }
+    lappend frl_pins "frl_rx_valid\[$lane\]"
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend dp_pins "dp_tx_data\[[expr {32 * $lane + $bit}]\]"
+    }
+}
+place_lane_pins $frl_pins $die_lx
+place_lane_pins $dp_pins $die_ux
+
 set_io_pin_constraint -pin_names [get_ports frl_rst_n] -region top:[expr {$die_lx + 2}]-[expr {$middle_x - 20}]
 set_io_pin_constraint -pin_names [get_ports {dp_clk_sel dp_rst_n}] -region top:[expr {$row_east - 10}]-[expr {$die_ux - 2}]
 set_io_pin_constraint -pin_names [get_ports {reg_* core_clk_sel core_rst_n cfg_rst_n test_mode scan_en scan_in[*] scan_out[*]}] \
