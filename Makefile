@@ -246,6 +246,27 @@ $(BUILD)/targets/insertion_%.log: $(BUILD)/final/$(DESIGN).odb scripts/clock_ins
 		$(STA) -no_init -exit scripts/clock_insertion.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	@mv $@.new $@
 
+# Worst paths of the final layout for the run records: five setup paths at SS in full and in half, and
+# the five worst hold paths at FF over all modes
+WORST_PATH_RUNS := full:slow:setup half:slow:setup full:fast:hold half:fast:hold shift:fast:hold
+WORST_PATHS = MODE=$(1) CORNER=$(2) CHECK=$(3) COUNT=5 DEF=$(BUILD)/final/$(DESIGN).def \
+              SPEF=$(BUILD)/final/$(DESIGN).spef OUT=$(4) $(call OPENROAD_TCL,scripts/worst_paths.tcl)
+
+.PHONY: worst_paths
+worst_paths: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/reports
+	@for run in $(WORST_PATH_RUNS); do \
+		set -- $$(echo $$run | tr : ' '); \
+		$(call WORST_PATHS,$$1,$$2,$$3,$(BUILD)/reports/worst_$$1_$$2_$$3.tsv) \
+			> $(BUILD)/reports/worst_$$1_$$2_$$3.log 2>&1 || { tail -5 $(BUILD)/reports/worst_$$1_$$2_$$3.log; exit 1; }; \
+	done
+	@{ head -n 1 $(BUILD)/reports/worst_full_slow_setup.tsv; \
+	   tail -q -n +2 $(BUILD)/reports/worst_full_slow_setup.tsv; \
+	   tail -q -n +2 $(BUILD)/reports/worst_half_slow_setup.tsv; \
+	   tail -q -n +2 $(BUILD)/reports/worst_*_fast_hold.tsv | sort -t '	' -k 4,4g | head -n 5; \
+	 } > $(BUILD)/reports/worst_paths.tsv
+	@column -t -s '	' $(BUILD)/reports/worst_paths.tsv
+
 # Floorplan and scan targets held against the placed design, and the check seen to fail on a bad case
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(call OPENROAD_PYTHON,scripts/check_floorplan.py) $(BUILD)/place/$(DESIGN).def

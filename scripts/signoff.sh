@@ -1,6 +1,7 @@
 #!/bin/bash
 # Whole sign-off from the committed files: the layout to GDS and its views, the project's own target
-# scripts, the scan shift and four-state simulations, and the sign-off command. Every step runs.
+# scripts, the scan shift, four-state and clock mux simulations on the routed netlist, the worst paths
+# for the record, and the sign-off command. Every step runs.
 set -u
 cd "$(dirname "$0")/.."
 make_cmd=${MAKE:-make}
@@ -33,6 +34,9 @@ step scan_shift "$make_cmd" scan_shift DFT_STAGE=final
 step scan_case "$make_cmd" scan_case DFT_STAGE=final
 step xprop "$make_cmd" xprop DFT_STAGE=final
 step xprop_case "$make_cmd" xprop_case DFT_STAGE=final
+step mux_sdf "$make_cmd" mux_sdf
+step mux_sdf_case "$make_cmd" mux_sdf_case
+step worst_paths "$make_cmd" worst_paths
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv
 step signoff signoff run signoff/rajang_pcon.toml -j 8 ${SIGNOFF_FLAGS:-}
 
