@@ -122,42 +122,67 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/def2gds.py
 		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 		-rd cell_gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd out_file=$@)
 
-# Hand-off views of the final layout: abstract, timing model of each corner, constraints of each mode,
-# netlist, parasitics and GDS
+# Hand-off views of the final layout: abstract, timing model of each mode and corner, constraints of
+# each mode, netlist, parasitics and GDS. The views rerun, as a stage does, when the content of their
+# inputs changes.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 MODES := full half shift
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
-              $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
               $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
-VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb $(LAYOUT_INPUTS) flow/views.tcl
+export VIEW_HOOKS := $(CURDIR)/tools/view_hooks.tcl
+INPUTS_views := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(LAYOUT_INPUTS) flow/views.tcl \
+                tools/view_hooks.tcl
+VERSION_views := $(LAYOUT) --version
+$(VIEWS)/inputs.sha: $(BUILD)/final/$(DESIGN).odb
 VIEW_RUN = STAGE_DIR=$(VIEWS) STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW=$(1) VIEW_FILE=$@ $(2) \
            $(call LAYOUT_RUN,flow/views.tcl)
 
 .PHONY: views
 views: $(VIEW_FILES)
 
-# The timing models are written from constraints without driving cells
+# The timing models are written from constraints without driving cells, in every file that a mode sources
+VIEW_CONSTRAINTS := $(addprefix $(VIEWS)/constraints/,$(notdir $(CONSTRAINTS)))
 $(VIEWS)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS)
-	@mkdir -p $(@D)
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	$(call run_stage,lef,$(call VIEW_RUN,lef))
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEWS)/constraints/full.sdc $(VIEWS)/constraints/common.sdc
-	@mkdir -p $(@D)
-	$(call run_stage,lib_$*,$(call VIEW_RUN,lib,CORNERS=$* SDC_FILE=$(VIEWS)/constraints/full.sdc \
-		SPEF_FILE=$(BUILD)/final/$(DESIGN).spef))
+# One session for each mode and corner (rajang_pcon_MODE_CORNER.lib), with that corner's libraries
+# alone; the one set of extraction rules of the kit gives the same parasitics at every corner
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha $(VIEW_CONSTRAINTS)
+	$(call run_stage,lib_$*,$(call VIEW_RUN,lib,MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+		SDC_FILE=$(VIEWS)/constraints/$(word 1,$(subst _, ,$*)).sdc SPEF_FILE=$(BUILD)/final/$(DESIGN).spef))
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc
-	@mkdir -p $(@D)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/inputs.sha
 	$(call run_stage,sdc_$*,$(call VIEW_RUN,sdc,SDC_FILE=constraints/$*.sdc))
 
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/%: $(BUILD)/final/% $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Each timing model held to the flat timing of the routed block, port by port, in its mode and at its
+# corner, and the check seen to fail on the full-rate model under the half-rate budgets
+STA := sta
+STA_RUN := $(STA) -no_splash -exit -threads $(THREADS)
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --views $(VIEWS) --netlist $(BUILD)/final/$(DESIGN).v \
+                 --spef $(BUILD)/final/$(DESIGN).spef --sta "$(STA_RUN)"
+
+.PHONY: abstract_check abstract_check_case
+abstract_check: $(VIEW_LIBS)
+	$(ABSTRACT_CHECK) --out $(BUILD)/abstract_check
+
+abstract_check_case: $(VIEW_LIBS)
+	@mkdir -p $(BUILD)/abstract_check_case
+	@if $(ABSTRACT_CHECK) --out $(BUILD)/abstract_check_case --model-mode full --modes half --corners slow \
+		> $(BUILD)/abstract_check_case/check.log 2>&1; then \
+		cat $(BUILD)/abstract_check_case/check.log; echo "abstract_check passed the full-rate model under half-rate budgets"; exit 1; fi
+	@grep -E '^FAIL ' $(BUILD)/abstract_check_case/check.log
+	@echo "abstract_check failed the full-rate model under half-rate budgets"
 
 # A small picture of the layout
 .PHONY: picture

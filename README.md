@@ -88,6 +88,7 @@ command's early check of the placed design in all three modes. Single steps:
 | `make xprop`, `make xprop_case` | four-state reset simulation of the RTL and netlist; the same on a netlist copy whose dp reset input is cut, which must fail |
 | `make early` | sign-off's early check of the placed design |
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | the rest of the flow, to GDS and the hand-off views |
+| `make abstract_check`, `make abstract_check_case` | each mode's timing model at each corner held to the flat timing of the routed block, port by port; the full-rate model under the half-rate budgets, which must fail |
 | `make targets`, `make targets_cases` | the targets sign-off does not measure, and their failing cases |
 | `make signoff` | the layout to GDS, every own script, then the whole sign-off run |
 
