@@ -39,3 +39,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches eight chains after placement; the functional modes hold test_mode and scan_en at 0"
+
+# Released views in views/, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/rajang_pcon.lef"
+built = "build/views/rajang_pcon.lef"
+
+[[rebuilt]]
+committed = "views/rajang_pcon_*.lib"
+built = "build/views/rajang_pcon_*.lib"
