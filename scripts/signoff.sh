@@ -1,6 +1,7 @@
 #!/bin/bash
 # Whole sign-off from the committed files: the layout to GDS and its views, the project's own target
-# scripts, the scan shift and four-state simulations, and the sign-off command. Every step runs.
+# scripts and model check, the scan shift and four-state simulations, and the sign-off command. Every
+# step runs.
 set -u
 cd "$(dirname "$0")/.."
 make_cmd=${MAKE:-make}
@@ -29,6 +30,8 @@ step() {
 step layout "$make_cmd" final views picture
 step targets "$make_cmd" targets
 step targets_cases "$make_cmd" targets_cases
+step abstract_check "$make_cmd" abstract_check
+step abstract_check_case "$make_cmd" abstract_check_case
 step scan_shift "$make_cmd" scan_shift DFT_STAGE=final
 step scan_case "$make_cmd" scan_case DFT_STAGE=final
 step xprop "$make_cmd" xprop DFT_STAGE=final
