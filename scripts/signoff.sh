@@ -1,15 +1,15 @@
 #!/bin/bash
-# Whole sign-off from the committed files: the layout to GDS and its views, the project's own target
-# scripts, the scan shift, four-state and clock mux simulations on the routed netlist, the worst paths
-# for the record, and the sign-off command. Every step runs.
+# Whole sign-off from the committed files: the layout to GDS and its views, then side by side the
+# project's own target scripts and model check, the scan shift, four-state and top-level simulations
+# of the routed netlist, the clock mux simulations with the layout's delays and the worst paths for the
+# record, and last the sign-off command. Every step runs.
 set -u
 cd "$(dirname "$0")/.."
 make_cmd=${MAKE:-make}
 log_dir=build/signoff_steps
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+steps=()
 
 step() {
   local name=$1
@@ -17,31 +17,64 @@ step() {
   local start
   start=$(date +%s)
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" | tee "$log_dir/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+    echo "FAIL $name ($(( $(date +%s) - start )) s)" | tee "$log_dir/$name.status"
     tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
   fi
 }
 
+start=$(date +%s)
 step layout "$make_cmd" final views picture
-step targets "$make_cmd" targets
-step targets_cases "$make_cmd" targets_cases
-step scan_shift "$make_cmd" scan_shift DFT_STAGE=final
-step scan_case "$make_cmd" scan_case DFT_STAGE=final
-step xprop "$make_cmd" xprop DFT_STAGE=final
-step xprop_case "$make_cmd" xprop_case DFT_STAGE=final
-step mux_sdf "$make_cmd" mux_sdf
-step mux_sdf_case "$make_cmd" mux_sdf_case
-step worst_paths "$make_cmd" worst_paths
+steps+=(layout)
+
+# Own checks of the final layout, four lanes of up to four threads. The layout is made by now: make
+# takes it as it stands, so that the lanes never check or rebuild the stages at the same time.
+lane_make="$make_cmd -o build/final/rajang_pcon.odb"
+targets_lane() {
+  step targets $lane_make targets THREADS=4
+  step targets_cases $lane_make targets_cases THREADS=4
+  step worst_paths $lane_make worst_paths THREADS=4
+}
+models_lane() {
+  step abstract_check $lane_make abstract_check THREADS=4
+  step abstract_check_case $lane_make abstract_check_case THREADS=4
+}
+netlist_lane() {
+  step scan_shift $lane_make scan_shift DFT_STAGE=final
+  step scan_case $lane_make scan_case DFT_STAGE=final
+  step xprop $lane_make xprop DFT_STAGE=final
+  step xprop_case $lane_make xprop_case DFT_STAGE=final
+  step gate_bench $lane_make gate_bench DFT_STAGE=final
+  step gate_bench_case $lane_make gate_bench_case DFT_STAGE=final
+}
+mux_lane() {
+  step mux_sdf $lane_make mux_sdf THREADS=4
+  step mux_sdf_case $lane_make mux_sdf_case THREADS=4
+}
+targets_lane &
+models_lane &
+netlist_lane &
+mux_lane &
+wait
+steps+=(targets targets_cases worst_paths abstract_check abstract_check_case scan_shift scan_case xprop xprop_case
+        gate_bench gate_bench_case mux_sdf mux_sdf_case)
+
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv
 step signoff signoff run signoff/rajang_pcon.toml -j 8 ${SIGNOFF_FLAGS:-}
+steps+=(signoff)
 
-if [ $failed -gt 0 ]; then
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+  if grep -q '^PASS' "$log_dir/$name.status" 2> /dev/null; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+  fi
+done
+if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "signoff: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+echo "signoff: $passed passed, ${#failures[@]} failed in $(( $(date +%s) - start )) s"
+[ ${#failures[@]} -eq 0 ]
