@@ -272,7 +272,7 @@ $(BUILD)/targets/insertion_%.log: $(BUILD)/final/$(DESIGN).odb scripts/clock_ins
 	@mv $@.new $@
 
 # Worst paths of the final layout for the run records: five setup paths at SS in full and in half, and
-# the five worst hold paths at FF over all modes
+# the five worst hold paths at FF over all modes, each path once with the mode that shows it first
 WORST_PATH_RUNS := full:slow:setup half:slow:setup full:fast:hold half:fast:hold shift:fast:hold
 WORST_PATHS = MODE=$(1) CORNER=$(2) CHECK=$(3) COUNT=5 DEF=$(BUILD)/final/$(DESIGN).def \
               SPEF=$(BUILD)/final/$(DESIGN).spef OUT=$(4) $(call OPENROAD_TCL,scripts/worst_paths.tcl)
@@ -288,7 +288,8 @@ worst_paths: $(BUILD)/final/$(DESIGN).odb
 	@{ head -n 1 $(BUILD)/reports/worst_full_slow_setup.tsv; \
 	   tail -q -n +2 $(BUILD)/reports/worst_full_slow_setup.tsv; \
 	   tail -q -n +2 $(BUILD)/reports/worst_half_slow_setup.tsv; \
-	   tail -q -n +2 $(BUILD)/reports/worst_*_fast_hold.tsv | sort -t '	' -k 4,4g | head -n 5; \
+	   tail -q -n +2 $(BUILD)/reports/worst_*_fast_hold.tsv | sort -t '	' -k 4,4g | \
+	     awk -F '	' '!seen[$$5 FS $$6]++' | head -n 5; \
 	 } > $(BUILD)/reports/worst_paths.tsv
 	@column -t -s '	' $(BUILD)/reports/worst_paths.tsv
 
