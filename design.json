@@ -129,7 +129,7 @@
       "+test=workload",
       "+test=half",
       "+test=rs_errors",
-      "+test=resets",
+      "+test=resets,reset_bounce",
       "+test=rate_switch",
       "+test=islands",
       "+test=alloc",
