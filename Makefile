@@ -241,3 +241,4 @@ clean_flow:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
 include tests/tests.mk
 include tests/dft.mk
+include tests/gate.mk

@@ -1,0 +1,61 @@
+# Top-level testbench on the placed or routed netlist
+
+GATE_DIR := $(BUILD)/gate
+GATE_TESTS ?= reset_bounce rate_switch
+GATE_TIMEOUT := 900
+BENCH_FILES := tb/tb_dp_monitor.sv tb/tb_rajang_pcon.sv
+
+.PHONY: gate_bench gate_case
+
+# The bench's file list in a run folder that dft_netlist has made. $(1): folder
+define gate_files
+	@printf '%s\n' $(1)/$(DESIGN).v $(1)/cells.v $(MACRO_MODELS) $(BENCH_FILES) > $(1)/files.f
+endef
+
+# One simulation for each run of $(2), each with its log, a TEST PASS or TEST FAIL line and its time. A run
+# passes on exit 0 with BENCH PASS as its last verdict; passed and failed count them. $(1): folder, $(2): runs
+define gate_runs
+	passed=0; \
+	failed=0; \
+	for test in $(2); do \
+		log=$(1)/$$test.log; \
+		start=$$(date +%s); \
+		timeout $(GATE_TIMEOUT) $(call SIM_RUN,$(1)/files.f,tb_rajang_pcon) $(SIM_NETLIST_FLAGS) +test=$$test \
+			> $$log 2>&1; \
+		status=$$?; \
+		seconds=$$(( $$(date +%s) - start )); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		if [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+			echo "TEST PASS $$test ($$seconds s)"; \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			if [ $$status = 124 ]; then reason="no end within $(GATE_TIMEOUT) s"; \
+			elif [ -z "$$verdict" ]; then reason="no verdict, exit $$status"; \
+			else reason="$$verdict"; fi; \
+			echo "TEST FAIL $$test ($$seconds s): $$reason"; \
+			grep -m 3 'CHECK FAIL' $$log | sed 's/^/    /'; \
+		fi; \
+	done
+endef
+
+# The runs of GATE_TESTS on a copy of the netlist of DFT_STAGE, zero delay
+gate_bench: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+	$(call dft_netlist,$(GATE_DIR)/$(DFT_STAGE),$(DFT_NETLIST))
+	$(call gate_files,$(GATE_DIR)/$(DFT_STAGE))
+	@$(call gate_runs,$(GATE_DIR)/$(DFT_STAGE),$(GATE_TESTS)); \
+	echo "gate_bench: $$passed passed, $$failed failed"; \
+	test $$failed = 0 && test $$passed -gt 0
+
+# The same on a copy whose dp reset input is cut off inside the block: every run must fail
+GATE_CASE_PORT ?= dp_rst_n
+GATE_CASE_TESTS ?= reset_bounce
+gate_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+	@rm -rf $(GATE_DIR)/case && mkdir -p $(GATE_DIR)/case
+	@python3 tests/cases/xprop/cut_reset.py $(DFT_NETLIST) $(GATE_DIR)/case/cut.v $(GATE_CASE_PORT)
+	$(call dft_netlist,$(GATE_DIR)/case/run,$(GATE_DIR)/case/cut.v)
+	$(call gate_files,$(GATE_DIR)/case/run)
+	@$(call gate_runs,$(GATE_DIR)/case/run,$(GATE_CASE_TESTS)); \
+	if [ $$passed != 0 ] || [ $$failed = 0 ]; then \
+		echo "gate_case: the bench passed on a netlist whose $(GATE_CASE_PORT) is cut"; exit 1; fi; \
+	echo "gate_case: every run failed on the netlist with $(GATE_CASE_PORT) cut"
