@@ -326,3 +326,4 @@ clean_flow:
 include tests/tests.mk
 include tests/dft.mk
 include tests/mux_sdf.mk
+include tests/gate.mk

@@ -46,7 +46,7 @@ netlist_lane() {
   step xprop $lane_make xprop DFT_STAGE=final
   step xprop_case $lane_make xprop_case DFT_STAGE=final
   step gate_bench $lane_make gate_bench DFT_STAGE=final
-  step gate_bench_case $lane_make gate_bench_case DFT_STAGE=final
+  step gate_case $lane_make gate_case DFT_STAGE=final
 }
 mux_lane() {
   step mux_sdf $lane_make mux_sdf THREADS=4
@@ -58,7 +58,7 @@ netlist_lane &
 mux_lane &
 wait
 steps+=(targets targets_cases worst_paths abstract_check abstract_check_case scan_shift scan_case xprop xprop_case
-        gate_bench gate_bench_case mux_sdf mux_sdf_case)
+        gate_bench gate_case mux_sdf mux_sdf_case)
 
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv
 step signoff signoff run signoff/rajang_pcon.toml -j 8 ${SIGNOFF_FLAGS:-}
