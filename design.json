@@ -4,7 +4,6 @@
     "rtl/gf256_pkg.sv",
     "rtl/cdc_gray_pointer.sv",
     "rtl/cdc_pointer_sync.sv",
-    "rtl/cdc_reset_handshake.sv",
     "rtl/clk_gate.sv",
     "rtl/clk_gf_mux.sv",
     "rtl/clk_rst.sv",
@@ -39,7 +38,6 @@
     "rtl/rajang_pcon.sv",
     "rtl/reg_cfg_xfer.sv",
     "rtl/reg_event_sync.sv",
-    "rtl/reg_reset_link.sv",
     "rtl/reg_snapshot.sv",
     "rtl/regs.sv",
     "rtl/rs_dec.sv",

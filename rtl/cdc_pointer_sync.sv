@@ -1,7 +1,5 @@
-// Far side's Gray pointer, synchronized and held one more cycle in binary.
-// The extra stage lets the pointer arrive no earlier than the reset handshake's request,
-// which shares the two-flop latency, so a pointer that jumps when the far side resets is
-// never used before this side sees the request and blocks.
+// Far side's Gray pointer, synchronized and registered once more in binary, so that the
+// full and empty compares start from a flop
 module cdc_pointer_sync #(
   parameter int WIDTH = 4
 ) (

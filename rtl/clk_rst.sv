@@ -1,4 +1,4 @@
-// Clock selection and reset synchronizers for the four domains
+// Clock selection, and reset synchronizers for the four domains and for both ends of every crossing
 module clk_rst (
   input  logic core_clk_full,
   input  logic core_clk_half,
@@ -22,6 +22,16 @@ module clk_rst (
   output logic core_rst_sync_n,
   output logic dp_rst_sync_n,
   output logic cfg_rst_sync_n,
+  output logic frl_fifo_wr_rst_n,
+  output logic frl_fifo_rd_rst_n,
+  output logic dp_fifo_wr_rst_n,
+  output logic dp_fifo_rd_rst_n,
+  output logic frl_link_cfg_rst_n,
+  output logic frl_link_dest_rst_n,
+  output logic core_link_cfg_rst_n,
+  output logic core_link_dest_rst_n,
+  output logic dp_link_cfg_rst_n,
+  output logic dp_link_dest_rst_n,
   output logic core_clk_is_half,
   output logic dp_clk_is_half
 );
@@ -105,6 +115,118 @@ module clk_rst (
     .rst_pin_n (cfg_rst_n),
     .test_mode (test_mode),
     .rst_sync_n(cfg_rst_sync_n)
+  );
+
+  // Crossing resets. A crossing is held in reset while either of its two pins is low, and each
+  // end is released by its own clock, so a pulse on one pin resets both ends together. The pins
+  // are combined in kit cells, so that synthesis keeps them apart from the domain resets.
+  logic frl_core_pins_n;
+  logic core_dp_pins_n;
+  logic cfg_frl_pins_n;
+  logic cfg_core_pins_n;
+  logic cfg_dp_pins_n;
+
+  AND2x2_ASAP7_75t_L u_frl_core_and (
+    .A(frl_rst_n),
+    .B(core_rst_n),
+    .Y(frl_core_pins_n)
+  );
+
+  AND2x2_ASAP7_75t_L u_core_dp_and (
+    .A(core_rst_n),
+    .B(dp_rst_n),
+    .Y(core_dp_pins_n)
+  );
+
+  AND2x2_ASAP7_75t_L u_cfg_frl_and (
+    .A(cfg_rst_n),
+    .B(frl_rst_n),
+    .Y(cfg_frl_pins_n)
+  );
+
+  AND2x2_ASAP7_75t_L u_cfg_core_and (
+    .A(cfg_rst_n),
+    .B(core_rst_n),
+    .Y(cfg_core_pins_n)
+  );
+
+  AND2x2_ASAP7_75t_L u_cfg_dp_and (
+    .A(cfg_rst_n),
+    .B(dp_rst_n),
+    .Y(cfg_dp_pins_n)
+  );
+
+  // FRL crossing
+  rst_sync u_frl_fifo_wr_rst (
+    .clk       (frl_clk_out),
+    .rst_pin_n (frl_core_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(frl_fifo_wr_rst_n)
+  );
+
+  rst_sync u_frl_fifo_rd_rst (
+    .clk       (core_clk_out),
+    .rst_pin_n (frl_core_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(frl_fifo_rd_rst_n)
+  );
+
+  // DP crossing
+  rst_sync u_dp_fifo_wr_rst (
+    .clk       (core_clk_out),
+    .rst_pin_n (core_dp_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(dp_fifo_wr_rst_n)
+  );
+
+  rst_sync u_dp_fifo_rd_rst (
+    .clk       (dp_clk_out),
+    .rst_pin_n (core_dp_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(dp_fifo_rd_rst_n)
+  );
+
+  // Register links
+  rst_sync u_frl_link_cfg_rst (
+    .clk       (cfg_clk_out),
+    .rst_pin_n (cfg_frl_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(frl_link_cfg_rst_n)
+  );
+
+  rst_sync u_frl_link_dest_rst (
+    .clk       (frl_clk_out),
+    .rst_pin_n (cfg_frl_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(frl_link_dest_rst_n)
+  );
+
+  rst_sync u_core_link_cfg_rst (
+    .clk       (cfg_clk_out),
+    .rst_pin_n (cfg_core_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(core_link_cfg_rst_n)
+  );
+
+  rst_sync u_core_link_dest_rst (
+    .clk       (core_clk_out),
+    .rst_pin_n (cfg_core_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(core_link_dest_rst_n)
+  );
+
+  rst_sync u_dp_link_cfg_rst (
+    .clk       (cfg_clk_out),
+    .rst_pin_n (cfg_dp_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(dp_link_cfg_rst_n)
+  );
+
+  rst_sync u_dp_link_dest_rst (
+    .clk       (dp_clk_out),
+    .rst_pin_n (cfg_dp_pins_n),
+    .test_mode (test_mode),
+    .rst_sync_n(dp_link_dest_rst_n)
   );
 
 endmodule

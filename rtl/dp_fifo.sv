@@ -1,11 +1,14 @@
 // DP crossing from core_clk to dp_clk.
-// Sixteen transport words with their slot tag and payload bit, Gray pointers and a reset
-// handshake between the sides. The write side returns credits to the packer as the free
-// count seen through the synchronized read pointer. The read side keeps the head word in
-// an output register, so the encoder sees it from a flop and a pop loads the next one.
+// Sixteen transport words with their slot tag and payload bit and Gray pointers, with both
+// ends held in the crossing reset while either domain's pin is low. The write side returns
+// credits to the packer as the free count seen through the synchronized read pointer, and
+// reports the crossing blocked from its reset until the first cycle after it. The read side
+// keeps the head word in an output register, so the encoder sees it from a flop and a pop
+// loads the next one.
 module dp_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
+  input  logic         wr_crossing_rst_n,
   input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
@@ -16,7 +19,7 @@ module dp_fifo (
   output logic         dp_overflow,
 
   input  logic         rd_clk,
-  input  logic         rd_rst_n,
+  input  logic         rd_crossing_rst_n,
   output logic [127:0] rd_data,
   output logic [5:0]   rd_tag,
   output logic         rd_payload,
@@ -31,15 +34,6 @@ module dp_fifo (
   // Stored word: {payload, tag[5:0], data[127:0]}
   logic [ENTRY_BITS-1:0] storage [ENTRIES];
 
-  logic wr_req;
-  logic wr_ack;
-  logic wr_clear;
-  logic wr_blocked;
-  logic rd_req;
-  logic rd_ack;
-  logic rd_clear;
-  logic rd_blocked;
-
   logic [POINTER_BITS-1:0] wr_bin;
   logic [POINTER_BITS-1:0] wr_bin_next;
   logic [POINTER_BITS-1:0] wr_gray;
@@ -52,24 +46,13 @@ module dp_fifo (
 
   logic full;
   logic write_enable;
-
-  cdc_reset_handshake u_wr_handshake (
-    .clk       (wr_clk),
-    .rst_n     (wr_rst_n),
-    .remote_req(rd_req),
-    .remote_ack(rd_ack),
-    .local_req (wr_req),
-    .local_ack (wr_ack),
-    .clear     (wr_clear),
-    .blocked   (wr_blocked)
-  );
+  logic blocked_q;
 
   cdc_gray_pointer #(
     .WIDTH(POINTER_BITS)
   ) u_wr_pointer (
     .clk     (wr_clk),
-    .rst_n   (wr_rst_n),
-    .clear   (wr_clear),
+    .rst_n   (wr_crossing_rst_n),
     .advance (write_enable),
     .bin     (wr_bin),
     .bin_next(wr_bin_next),
@@ -80,23 +63,37 @@ module dp_fifo (
     .WIDTH(POINTER_BITS)
   ) u_rd_pointer_sync (
     .clk    (wr_clk),
-    .rst_n  (wr_rst_n),
+    .rst_n  (wr_crossing_rst_n),
     .gray_in(rd_gray),
     .bin    (rd_bin_at_wr)
   );
 
   assign full = (wr_bin - rd_bin_at_wr) == POINTER_BITS'(ENTRIES);
-  assign write_enable = wr_valid && !wr_blocked && !full;
-  assign dp_blocked = wr_blocked;
+  assign write_enable = wr_valid && !blocked_q && !full;
+  assign dp_blocked = blocked_q;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_crossing_rst_n) begin
+      blocked_q <= 1'b1;
+    end else begin
+      blocked_q <= 1'b0;
+    end
+  end
 
   // Credits include this cycle's write, so the packer never sees a stale count
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (!wr_crossing_rst_n) begin
       dp_free <= 5'd0;
+    end else begin
+      dp_free <= blocked_q ? 5'd0 : 5'(ENTRIES) - (wr_bin_next - rd_bin_at_wr);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
       dp_overflow <= 1'b0;
     end else begin
-      dp_free <= wr_blocked ? 5'd0 : 5'(ENTRIES) - (wr_bin_next - rd_bin_at_wr);
-      dp_overflow <= wr_valid && !wr_blocked && full;
+      dp_overflow <= wr_valid && !blocked_q && full;
     end
   end
 
@@ -129,23 +126,11 @@ module dp_fifo (
   logic pop;
   logic load;
 
-  cdc_reset_handshake u_rd_handshake (
-    .clk       (rd_clk),
-    .rst_n     (rd_rst_n),
-    .remote_req(wr_req),
-    .remote_ack(wr_ack),
-    .local_req (rd_req),
-    .local_ack (rd_ack),
-    .clear     (rd_clear),
-    .blocked   (rd_blocked)
-  );
-
   cdc_gray_pointer #(
     .WIDTH(POINTER_BITS)
   ) u_rd_pointer (
     .clk     (rd_clk),
-    .rst_n   (rd_rst_n),
-    .clear   (rd_clear),
+    .rst_n   (rd_crossing_rst_n),
     .advance (load),
     .bin     (rd_bin),
     .bin_next(),
@@ -156,21 +141,19 @@ module dp_fifo (
     .WIDTH(POINTER_BITS)
   ) u_wr_pointer_sync (
     .clk    (rd_clk),
-    .rst_n  (rd_rst_n),
+    .rst_n  (rd_crossing_rst_n),
     .gray_in(wr_gray),
     .bin    (wr_bin_at_rd)
   );
 
-  assign stored_empty = rd_blocked || (rd_bin == wr_bin_at_rd);
-  assign pop = rd_pop && head_valid && !rd_blocked;
+  assign stored_empty = rd_bin == wr_bin_at_rd;
+  assign pop = rd_pop && head_valid;
   assign load = !stored_empty && (!head_valid || pop);
-  assign rd_empty = !head_valid || rd_blocked;
+  assign rd_empty = !head_valid;
 
   // Head word register
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
-      head_valid <= 1'b0;
-    end else if (rd_clear) begin
+    if (!rd_crossing_rst_n) begin
       head_valid <= 1'b0;
     end else if (load) begin
       head_valid <= 1'b1;

@@ -1,11 +1,13 @@
-// FRL crossing from frl_clk to core_clk: eight entries of eight character payloads, Gray
-// pointers and a reset handshake between the sides. An entry that finds the FIFO full or
-// blocked is dropped, and the writer then discards up to the next superblock start, which
-// it marks with resync. The reader cuts entries into pairs of characters and sends them to
-// the RS decoder as 64-bit beats aligned to the character blocks.
+// FRL crossing from frl_clk to core_clk: eight entries of eight character payloads and Gray
+// pointers, with both ends held in the crossing reset while either domain's pin is low. An
+// entry that finds the FIFO full is dropped, and the writer then discards up to the next
+// superblock start, which it marks with resync, as it does after the crossing reset. The
+// reader cuts entries into pairs of characters and sends them to the RS decoder as 64-bit
+// beats aligned to the character blocks.
 module frl_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
+  input  logic         wr_crossing_rst_n,
   input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
@@ -16,6 +18,7 @@ module frl_fifo (
 
   input  logic         rd_clk,
   input  logic         rd_rst_n,
+  input  logic         rd_crossing_rst_n,
   output logic [63:0]  rs_in_data,
   output logic         rs_in_valid,
   output logic         rs_in_first,
@@ -33,15 +36,6 @@ module frl_fifo (
   // Stored entry: {block_end[3:0], resync, sb_first, data[127:0]}
   logic [ENTRY_BITS-1:0] storage [ENTRIES];
 
-  logic wr_req;
-  logic wr_ack;
-  logic wr_clear;
-  logic wr_blocked;
-  logic rd_req;
-  logic rd_ack;
-  logic rd_clear;
-  logic rd_blocked;
-
   logic [POINTER_BITS-1:0] wr_bin;
   logic [POINTER_BITS-1:0] wr_gray;
   logic [POINTER_BITS-1:0] rd_bin_at_wr;
@@ -57,23 +51,11 @@ module frl_fifo (
   logic write_enable;
   logic [ENTRY_BITS-1:0] write_word;
 
-  cdc_reset_handshake u_wr_handshake (
-    .clk       (wr_clk),
-    .rst_n     (wr_rst_n),
-    .remote_req(rd_req),
-    .remote_ack(rd_ack),
-    .local_req (wr_req),
-    .local_ack (wr_ack),
-    .clear     (wr_clear),
-    .blocked   (wr_blocked)
-  );
-
   cdc_gray_pointer #(
     .WIDTH(POINTER_BITS)
   ) u_wr_pointer (
     .clk     (wr_clk),
-    .rst_n   (wr_rst_n),
-    .clear   (wr_clear),
+    .rst_n   (wr_crossing_rst_n),
     .advance (write_enable),
     .bin     (wr_bin),
     .bin_next(),
@@ -84,21 +66,19 @@ module frl_fifo (
     .WIDTH(POINTER_BITS)
   ) u_rd_pointer_sync (
     .clk    (wr_clk),
-    .rst_n  (wr_rst_n),
+    .rst_n  (wr_crossing_rst_n),
     .gray_in(rd_gray),
     .bin    (rd_bin_at_wr)
   );
 
   assign full = (wr_bin - rd_bin_at_wr) == POINTER_BITS'(ENTRIES);
   assign wanted = wr_valid && (!discarding || wr_sb_first);
-  assign write_enable = wanted && !wr_blocked && !full;
+  assign write_enable = wanted && !full;
   assign write_word = {wr_block_end, wr_resync | discarding, wr_sb_first, wr_data};
 
-  // Discard to the next superblock after a drop or a handshake
+  // Discard to the next superblock after a drop or a crossing reset
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      discarding <= 1'b1;
-    end else if (wr_blocked) begin
+    if (!wr_crossing_rst_n) begin
       discarding <= 1'b1;
     end else if (wanted && full) begin
       discarding <= 1'b1;
@@ -111,7 +91,7 @@ module frl_fifo (
     if (!wr_rst_n) begin
       frl_overflow <= 1'b0;
     end else begin
-      frl_overflow <= wanted && !wr_blocked && full;
+      frl_overflow <= wanted && full;
     end
   end
 
@@ -172,23 +152,11 @@ module frl_fifo (
   logic [2:0] emit_count;
   logic [2:0] kept;
 
-  cdc_reset_handshake u_rd_handshake (
-    .clk       (rd_clk),
-    .rst_n     (rd_rst_n),
-    .remote_req(wr_req),
-    .remote_ack(wr_ack),
-    .local_req (rd_req),
-    .local_ack (rd_ack),
-    .clear     (rd_clear),
-    .blocked   (rd_blocked)
-  );
-
   cdc_gray_pointer #(
     .WIDTH(POINTER_BITS)
   ) u_rd_pointer (
     .clk     (rd_clk),
-    .rst_n   (rd_rst_n),
-    .clear   (rd_clear),
+    .rst_n   (rd_crossing_rst_n),
     .advance (load),
     .bin     (rd_bin),
     .bin_next(),
@@ -199,12 +167,12 @@ module frl_fifo (
     .WIDTH(POINTER_BITS)
   ) u_wr_pointer_sync (
     .clk    (rd_clk),
-    .rst_n  (rd_rst_n),
+    .rst_n  (rd_crossing_rst_n),
     .gray_in(wr_gray),
     .bin    (wr_bin_at_rd)
   );
 
-  assign empty = rd_blocked || (rd_bin == wr_bin_at_rd);
+  assign empty = rd_bin == wr_bin_at_rd;
   assign head = storage[rd_bin[2:0]];
   assign head_sb_first = head[128];
 

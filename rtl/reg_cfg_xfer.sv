@@ -2,14 +2,15 @@
 // A start loads the snapshot and raises the request; the destination takes the snapshot
 // when it sees the request, and acknowledges once its own logic reports the new value
 // applied. The request drops on the acknowledge and the channel is idle again when the
-// acknowledge has dropped too (four-phase). A reset handshake on the link aborts the
-// transfer in flight and clears both halves.
+// acknowledge has dropped too (four-phase). The link's crossing reset clears both halves,
+// and a transfer it cuts short is reported as aborted once the link shows blocked.
 module reg_cfg_xfer #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
+  input  logic             cfg_link_rst_n,
   input  logic             cfg_blocked,
   input  logic             cfg_start,
   input  logic [WIDTH-1:0] cfg_data,
@@ -19,7 +20,7 @@ module reg_cfg_xfer #(
   output logic [WIDTH-1:0] cfg_snapshot,
   input  logic             dest_clk,
   input  logic             dest_rst_n,
-  input  logic             dest_blocked,
+  input  logic             dest_link_rst_n,
   input  logic             dest_applied,
   output logic [WIDTH-1:0] dest_data,
   output logic             dest_load
@@ -27,30 +28,48 @@ module reg_cfg_xfer #(
 
   logic             req_q;
   logic             ack_q;
+  logic             req_level;
+  logic             ack_level;
   logic             ack_sync;
   logic             req_sync;
+  logic             sent_q;
   logic             taken_q;
+  logic             take;
   logic [WIDTH-1:0] snapshot_q;
   logic [WIDTH-1:0] data_q;
   logic             load_q;
 
+  // Both levels read 0 on the far side from the moment their own side's link reset asserts,
+  // even while that side's clock is stopped and the flop still holds its old value.
+  assign req_level = req_q & cfg_link_rst_n;
+  assign ack_level = ack_q & dest_link_rst_n;
+
   // Register side
   sync2 u_ack_sync (
     .clk  (cfg_clk),
-    .rst_n(cfg_rst_n & ~cfg_blocked),
-    .d    (ack_q),
+    .rst_n(cfg_link_rst_n),
+    .d    (ack_level),
     .q    (ack_sync)
   );
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      req_q <= 1'b0;
-    end else if (cfg_blocked) begin
+    if (!cfg_link_rst_n) begin
       req_q <= 1'b0;
     end else if (cfg_start) begin
       req_q <= 1'b1;
     end else if (ack_sync) begin
       req_q <= 1'b0;
+    end
+  end
+
+  // Transfer in flight, kept through the link reset so that a cut transfer can be reported
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      sent_q <= 1'b0;
+    end else if (cfg_start) begin
+      sent_q <= 1'b1;
+    end else if (cfg_done || cfg_abort) begin
+      sent_q <= 1'b0;
     end
   end
 
@@ -64,37 +83,42 @@ module reg_cfg_xfer #(
 
   assign cfg_idle = ~req_q & ~ack_sync & ~cfg_blocked;
   assign cfg_done = req_q & ack_sync;
-  assign cfg_abort = req_q & ~ack_sync & cfg_blocked;
+  assign cfg_abort = sent_q & cfg_blocked;
   assign cfg_snapshot = snapshot_q;
 
   // Destination side
   sync2 u_req_sync (
     .clk  (dest_clk),
-    .rst_n(dest_rst_n & ~dest_blocked),
-    .d    (req_q),
+    .rst_n(dest_link_rst_n),
+    .d    (req_level),
     .q    (req_sync)
   );
 
+  assign take = req_sync & ~ack_q & ~taken_q;
+
   always_ff @(posedge dest_clk) begin
-    if (!dest_rst_n) begin
+    if (!dest_link_rst_n) begin
       ack_q <= 1'b0;
       taken_q <= 1'b0;
+    end else if (take) begin
+      taken_q <= 1'b1;
+    end else if (taken_q && dest_applied) begin
+      taken_q <= 1'b0;
+      ack_q <= 1'b1;
+    end else if (!req_sync) begin
+      ack_q <= 1'b0;
+    end
+  end
+
+  // The applied value belongs to the domain and keeps its value through a link reset
+  always_ff @(posedge dest_clk) begin
+    if (!dest_rst_n) begin
       load_q <= 1'b0;
       data_q <= RESET_VALUE;
     end else begin
-      load_q <= 1'b0;
-      if (dest_blocked) begin
-        ack_q <= 1'b0;
-        taken_q <= 1'b0;
-      end else if (req_sync && !ack_q && !taken_q) begin
-        taken_q <= 1'b1;
-        load_q <= 1'b1;
+      load_q <= take;
+      if (take) begin
         data_q <= snapshot_q;
-      end else if (taken_q && dest_applied) begin
-        taken_q <= 1'b0;
-        ack_q <= 1'b1;
-      end else if (!req_sync) begin
-        ack_q <= 1'b0;
       end
     end
   end

@@ -8,40 +8,54 @@ module reg_event_sync #(
 ) (
   input  logic             dest_clk,
   input  logic             dest_rst_n,
-  input  logic             dest_blocked,
+  input  logic             dest_link_rst_n,
   input  logic [WIDTH-1:0] dest_event,
   input  logic             cfg_clk,
-  input  logic             cfg_rst_n,
-  input  logic             cfg_blocked,
+  input  logic             cfg_link_rst_n,
   output logic [WIDTH-1:0] cfg_event
 );
 
   logic [WIDTH-1:0] toggle_q;
   logic [WIDTH-1:0] pending_q;
+  logic [WIDTH-1:0] toggle_level;
+  logic [WIDTH-1:0] seen_level;
   logic [WIDTH-1:0] seen_sync;
   logic [WIDTH-1:0] ready;
   logic [WIDTH-1:0] fire;
   logic [WIDTH-1:0] toggle_sync;
-  logic [WIDTH-1:0] toggle_delay_q;
   logic [WIDTH-1:0] seen_q;
 
-  // Source side
-  sync2 #(.WIDTH(WIDTH)) u_seen_sync (
+  // Both levels read 0 on the far side as soon as their own side's link reset asserts
+  assign toggle_level = toggle_q & {WIDTH{dest_link_rst_n}};
+  assign seen_level = seen_q & {WIDTH{cfg_link_rst_n}};
+
+  // Source side. The seen copy reads 1 through the link reset, so events stay pending until
+  // the register side's real copy has arrived.
+  sync2 #(
+    .WIDTH      (WIDTH),
+    .RESET_VALUE({WIDTH{1'b1}})
+  ) u_seen_sync (
     .clk  (dest_clk),
-    .rst_n(dest_rst_n),
-    .d    (seen_q),
+    .rst_n(dest_link_rst_n),
+    .d    (seen_level),
     .q    (seen_sync)
   );
 
   assign ready = ~(toggle_q ^ seen_sync);
-  assign fire = ready & (pending_q | dest_event) & {WIDTH{~dest_blocked}};
+  assign fire = ready & (pending_q | dest_event);
+
+  always_ff @(posedge dest_clk) begin
+    if (!dest_link_rst_n) begin
+      toggle_q <= '0;
+    end else begin
+      toggle_q <= toggle_q ^ fire;
+    end
+  end
 
   always_ff @(posedge dest_clk) begin
     if (!dest_rst_n) begin
-      toggle_q <= '0;
       pending_q <= '0;
     end else begin
-      toggle_q <= toggle_q ^ fire;
       pending_q <= (pending_q | dest_event) & ~fire;
     end
   end
@@ -49,23 +63,19 @@ module reg_event_sync #(
   // Register side
   sync2 #(.WIDTH(WIDTH)) u_toggle_sync (
     .clk  (cfg_clk),
-    .rst_n(cfg_rst_n),
-    .d    (toggle_q),
+    .rst_n(cfg_link_rst_n),
+    .d    (toggle_level),
     .q    (toggle_sync)
   );
 
-  // The extra stage lets the link's blocked flag, which may cross one cycle later
-  // than a toggle cleared by the same destination reset, mask that toggle.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      toggle_delay_q <= '0;
+    if (!cfg_link_rst_n) begin
       seen_q <= '0;
     end else begin
-      toggle_delay_q <= toggle_sync;
-      seen_q <= toggle_delay_q;
+      seen_q <= toggle_sync;
     end
   end
 
-  assign cfg_event = (toggle_delay_q ^ seen_q) & {WIDTH{~cfg_blocked}};
+  assign cfg_event = toggle_sync ^ seen_q;
 
 endmodule

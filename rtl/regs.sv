@@ -2,8 +2,9 @@
 // frl, core and dp domains. Every access is acknowledged one cycle after it is sampled,
 // whatever the other clocks do: configuration reaches a domain through a snapshot and
 // a four-phase handshake that is retried with the newest values while the register
-// changes, and is sent again whenever either side of the link leaves reset. Status
-// comes back as event toggles, synchronized levels and snapshot copies of counters.
+// changes, and is sent again whenever the link's crossing reset releases the register
+// side. Status comes back as event toggles, synchronized levels and snapshot copies of
+// counters.
 module regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -13,6 +14,12 @@ module regs (
   input  logic        core_rst_n,
   input  logic        dp_clk,
   input  logic        dp_rst_n,
+  input  logic        frl_link_cfg_rst_n,
+  input  logic        frl_link_dest_rst_n,
+  input  logic        core_link_cfg_rst_n,
+  input  logic        core_link_dest_rst_n,
+  input  logic        dp_link_cfg_rst_n,
+  input  logic        dp_link_dest_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -146,11 +153,8 @@ module regs (
 
   // Links and channels
   logic frl_cfg_blocked;
-  logic frl_dest_blocked;
   logic core_cfg_blocked;
-  logic core_dest_blocked;
   logic dp_cfg_blocked;
-  logic dp_dest_blocked;
 
   logic                       frl_dirty_q;
   logic                       frl_idle;
@@ -407,36 +411,33 @@ module regs (
 
   assign reg_irq = irq_q;
 
-  // Reset links
-  reg_reset_link u_frl_link (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .dest_clk    (frl_clk),
-    .dest_rst_n  (frl_rst_n),
-    .cfg_blocked (frl_cfg_blocked),
-    .dest_blocked(frl_dest_blocked)
-  );
+  // Link flags, set while a link's crossing reset holds the register side and for the cycle after
+  always_ff @(posedge cfg_clk) begin
+    if (!frl_link_cfg_rst_n) begin
+      frl_cfg_blocked <= 1'b1;
+    end else begin
+      frl_cfg_blocked <= 1'b0;
+    end
+  end
 
-  reg_reset_link u_core_link (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .dest_clk    (core_clk),
-    .dest_rst_n  (core_rst_n),
-    .cfg_blocked (core_cfg_blocked),
-    .dest_blocked(core_dest_blocked)
-  );
+  always_ff @(posedge cfg_clk) begin
+    if (!core_link_cfg_rst_n) begin
+      core_cfg_blocked <= 1'b1;
+    end else begin
+      core_cfg_blocked <= 1'b0;
+    end
+  end
 
-  reg_reset_link u_dp_link (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .dest_clk    (dp_clk),
-    .dest_rst_n  (dp_rst_n),
-    .cfg_blocked (dp_cfg_blocked),
-    .dest_blocked(dp_dest_blocked)
-  );
+  always_ff @(posedge cfg_clk) begin
+    if (!dp_link_cfg_rst_n) begin
+      dp_cfg_blocked <= 1'b1;
+    end else begin
+      dp_cfg_blocked <= 1'b0;
+    end
+  end
 
   // Configuration groups. A group is marked dirty when its value changes or its link
-  // was blocked, and a transfer of the current value starts whenever the channel is idle.
+  // was in reset, and a transfer of the current value starts whenever the channel is idle.
   assign frl_start = frl_idle & frl_dirty_q;
   assign core_start = core_idle & core_dirty_q;
   assign dp_start = dp_idle & dp_dirty_q;
@@ -461,42 +462,44 @@ module regs (
     .WIDTH      (1),
     .RESET_VALUE(1'b0)
   ) u_frl_xfer (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (frl_cfg_blocked),
-    .cfg_start   (frl_start),
-    .cfg_data    (control_q[0]),
-    .cfg_idle    (frl_idle),
-    .cfg_done    (),
-    .cfg_abort   (),
-    .cfg_snapshot(),
-    .dest_clk    (frl_clk),
-    .dest_rst_n  (frl_rst_n),
-    .dest_blocked(frl_dest_blocked),
-    .dest_applied(1'b1),
-    .dest_data   (frl_enable),
-    .dest_load   ()
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_link_rst_n (frl_link_cfg_rst_n),
+    .cfg_blocked    (frl_cfg_blocked),
+    .cfg_start      (frl_start),
+    .cfg_data       (control_q[0]),
+    .cfg_idle       (frl_idle),
+    .cfg_done       (),
+    .cfg_abort      (),
+    .cfg_snapshot   (),
+    .dest_clk       (frl_clk),
+    .dest_rst_n     (frl_rst_n),
+    .dest_link_rst_n(frl_link_dest_rst_n),
+    .dest_applied   (1'b1),
+    .dest_data      (frl_enable),
+    .dest_load      ()
   );
 
   reg_cfg_xfer #(
     .WIDTH      (CORE_GROUP_BITS),
     .RESET_VALUE('0)
   ) u_core_xfer (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (core_cfg_blocked),
-    .cfg_start   (core_start),
-    .cfg_data    (core_group),
-    .cfg_idle    (core_idle),
-    .cfg_done    (),
-    .cfg_abort   (),
-    .cfg_snapshot(),
-    .dest_clk    (core_clk),
-    .dest_rst_n  (core_rst_n),
-    .dest_blocked(core_dest_blocked),
-    .dest_applied(1'b1),
-    .dest_data   (core_dest_group),
-    .dest_load   ()
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_link_rst_n (core_link_cfg_rst_n),
+    .cfg_blocked    (core_cfg_blocked),
+    .cfg_start      (core_start),
+    .cfg_data       (core_group),
+    .cfg_idle       (core_idle),
+    .cfg_done       (),
+    .cfg_abort      (),
+    .cfg_snapshot   (),
+    .dest_clk       (core_clk),
+    .dest_rst_n     (core_rst_n),
+    .dest_link_rst_n(core_link_dest_rst_n),
+    .dest_applied   (1'b1),
+    .dest_data      (core_dest_group),
+    .dest_load      ()
   );
 
   assign stream_enable = core_dest_group[96];
@@ -511,21 +514,22 @@ module regs (
     .WIDTH      (1),
     .RESET_VALUE(1'b1)
   ) u_dp_xfer (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (dp_cfg_blocked),
-    .cfg_start   (dp_start),
-    .cfg_data    (control_q[2]),
-    .cfg_idle    (dp_idle),
-    .cfg_done    (),
-    .cfg_abort   (),
-    .cfg_snapshot(),
-    .dest_clk    (dp_clk),
-    .dest_rst_n  (dp_rst_n),
-    .dest_blocked(dp_dest_blocked),
-    .dest_applied(1'b1),
-    .dest_data   (scramble_enable),
-    .dest_load   ()
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_link_rst_n (dp_link_cfg_rst_n),
+    .cfg_blocked    (dp_cfg_blocked),
+    .cfg_start      (dp_start),
+    .cfg_data       (control_q[2]),
+    .cfg_idle       (dp_idle),
+    .cfg_done       (),
+    .cfg_abort      (),
+    .cfg_snapshot   (),
+    .dest_clk       (dp_clk),
+    .dest_rst_n     (dp_rst_n),
+    .dest_link_rst_n(dp_link_dest_rst_n),
+    .dest_applied   (1'b1),
+    .dest_data      (scramble_enable),
+    .dest_load      ()
   );
 
   // Allocation channel. A reload sends the applied copy in mode now and goes ahead of
@@ -576,21 +580,22 @@ module regs (
     .WIDTH      (ALLOC_BITS),
     .RESET_VALUE('0)
   ) u_alloc_xfer (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (core_cfg_blocked),
-    .cfg_start   (alloc_start_now | alloc_start_boundary),
-    .cfg_data    (alloc_data),
-    .cfg_idle    (alloc_idle),
-    .cfg_done    (alloc_done),
-    .cfg_abort   (alloc_abort),
-    .cfg_snapshot(alloc_snapshot),
-    .dest_clk    (core_clk),
-    .dest_rst_n  (core_rst_n),
-    .dest_blocked(core_dest_blocked),
-    .dest_applied(alloc_dest_applied),
-    .dest_data   (alloc_dest),
-    .dest_load   (alloc_load)
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_link_rst_n (core_link_cfg_rst_n),
+    .cfg_blocked    (core_cfg_blocked),
+    .cfg_start      (alloc_start_now | alloc_start_boundary),
+    .cfg_data       (alloc_data),
+    .cfg_idle       (alloc_idle),
+    .cfg_done       (alloc_done),
+    .cfg_abort      (alloc_abort),
+    .cfg_snapshot   (alloc_snapshot),
+    .dest_clk       (core_clk),
+    .dest_rst_n     (core_rst_n),
+    .dest_link_rst_n(core_link_dest_rst_n),
+    .dest_applied   (alloc_dest_applied),
+    .dest_data      (alloc_dest),
+    .dest_load      (alloc_load)
   );
 
   assign alloc_dest_applied = alloc_dest[0] | alloc_applied;
@@ -602,36 +607,33 @@ module regs (
 
   // Events
   reg_event_sync #(.WIDTH(3)) u_frl_events (
-    .dest_clk    (frl_clk),
-    .dest_rst_n  (frl_rst_n),
-    .dest_blocked(frl_dest_blocked),
-    .dest_event  ({char_errors != 4'd0, lock_lost, frl_overflow}),
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (frl_cfg_blocked),
-    .cfg_event   (frl_events)
+    .dest_clk       (frl_clk),
+    .dest_rst_n     (frl_rst_n),
+    .dest_link_rst_n(frl_link_dest_rst_n),
+    .dest_event     ({char_errors != 4'd0, lock_lost, frl_overflow}),
+    .cfg_clk        (cfg_clk),
+    .cfg_link_rst_n (frl_link_cfg_rst_n),
+    .cfg_event      (frl_events)
   );
 
   reg_event_sync #(.WIDTH(6)) u_core_events (
-    .dest_clk    (core_clk),
-    .dest_rst_n  (core_rst_n),
-    .dest_blocked(core_dest_blocked),
-    .dest_event  ({dp_overflow, sdp_overflow, timing_mismatch, df_parse_error, rs_bad_block, rs_cut_block}),
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (core_cfg_blocked),
-    .cfg_event   (core_events)
+    .dest_clk       (core_clk),
+    .dest_rst_n     (core_rst_n),
+    .dest_link_rst_n(core_link_dest_rst_n),
+    .dest_event     ({dp_overflow, sdp_overflow, timing_mismatch, df_parse_error, rs_bad_block, rs_cut_block}),
+    .cfg_clk        (cfg_clk),
+    .cfg_link_rst_n (core_link_cfg_rst_n),
+    .cfg_event      (core_events)
   );
 
   reg_event_sync #(.WIDTH(1)) u_dp_events (
-    .dest_clk    (dp_clk),
-    .dest_rst_n  (dp_rst_n),
-    .dest_blocked(dp_dest_blocked),
-    .dest_event  (dp_underflow),
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (dp_cfg_blocked),
-    .cfg_event   (dp_events)
+    .dest_clk       (dp_clk),
+    .dest_rst_n     (dp_rst_n),
+    .dest_link_rst_n(dp_link_dest_rst_n),
+    .dest_event     (dp_underflow),
+    .cfg_clk        (cfg_clk),
+    .cfg_link_rst_n (dp_link_cfg_rst_n),
+    .cfg_event      (dp_events)
   );
 
   // Counters, each from its own domain's reset
@@ -661,37 +663,34 @@ module regs (
 
   // Counter and measurement copies
   reg_snapshot #(.WIDTH(32)) u_frl_snapshot (
-    .dest_clk    (frl_clk),
-    .dest_rst_n  (frl_rst_n),
-    .dest_blocked(frl_dest_blocked),
-    .dest_value  (frl_char_errors_q),
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (frl_cfg_blocked),
-    .cfg_copy    (frl_copy)
+    .dest_clk       (frl_clk),
+    .dest_link_rst_n(frl_link_dest_rst_n),
+    .dest_value     (frl_char_errors_q),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_link_rst_n (frl_link_cfg_rst_n),
+    .cfg_copy       (frl_copy)
   );
 
   reg_snapshot #(.WIDTH(CORE_STATUS_BITS)) u_core_snapshot (
-    .dest_clk    (core_clk),
-    .dest_rst_n  (core_rst_n),
-    .dest_blocked(core_dest_blocked),
-    .dest_value  ({meas_v_sync, meas_v_total, meas_v_active, meas_h_sync, meas_h_total, meas_h_active,
+    .dest_clk       (core_clk),
+    .dest_link_rst_n(core_link_dest_rst_n),
+    .dest_value     ({meas_v_sync, meas_v_total, meas_v_active, meas_h_sync, meas_h_total, meas_h_active,
                    rs_superblocks_q, rs_corrected_q, rs_blocks_q}),
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (core_cfg_blocked),
-    .cfg_copy    (core_copy)
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_link_rst_n(core_link_cfg_rst_n),
+    .cfg_copy      (core_copy)
   );
 
   reg_snapshot #(.WIDTH(32)) u_dp_snapshot (
-    .dest_clk    (dp_clk),
-    .dest_rst_n  (dp_rst_n),
-    .dest_blocked(dp_dest_blocked),
-    .dest_value  (mtp_count),
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (cfg_rst_n),
-    .cfg_blocked (dp_cfg_blocked),
-    .cfg_copy    (dp_copy)
+    .dest_clk       (dp_clk),
+    .dest_link_rst_n(dp_link_dest_rst_n),
+    .dest_value     (mtp_count),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_link_rst_n (dp_link_cfg_rst_n),
+    .cfg_copy       (dp_copy)
   );
 
   // Status levels, registered in their own domain so no decode glitch can cross

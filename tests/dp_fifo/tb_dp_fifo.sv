@@ -16,6 +16,8 @@ module tb_dp_fifo;
   logic rd_pin_n = 1'b0;
   logic wr_rst_n;
   logic rd_rst_n;
+  logic wr_crossing_rst_n;
+  logic rd_crossing_rst_n;
 
   initial begin
     #0.23;
@@ -51,6 +53,21 @@ module tb_dp_fifo;
     .rst_sync_n(rd_rst_n)
   );
 
+  // Crossing resets: both ends held while either pin is low
+  rst_sync u_wr_crossing_rst (
+    .clk       (wr_clk),
+    .rst_pin_n (wr_pin_n & rd_pin_n),
+    .test_mode (1'b0),
+    .rst_sync_n(wr_crossing_rst_n)
+  );
+
+  rst_sync u_rd_crossing_rst (
+    .clk       (rd_clk),
+    .rst_pin_n (wr_pin_n & rd_pin_n),
+    .test_mode (1'b0),
+    .rst_sync_n(rd_crossing_rst_n)
+  );
+
   // Device under test
   logic         wr_valid = 1'b0;
   logic [127:0] wr_data = '0;
@@ -66,23 +83,24 @@ module tb_dp_fifo;
   logic         rd_pop = 1'b0;
 
   dp_fifo dut (
-    .wr_clk     (wr_clk),
-    .wr_rst_n   (wr_rst_n),
-    .scan_en    (1'b0),
-    .wr_valid   (wr_valid),
-    .wr_data    (wr_data),
-    .wr_tag     (wr_tag),
-    .wr_payload (wr_payload),
-    .dp_free    (dp_free),
-    .dp_blocked (dp_blocked),
-    .dp_overflow(dp_overflow),
-    .rd_clk     (rd_clk),
-    .rd_rst_n   (rd_rst_n),
-    .rd_data    (rd_data),
-    .rd_tag     (rd_tag),
-    .rd_payload (rd_payload),
-    .rd_empty   (rd_empty),
-    .rd_pop     (rd_pop)
+    .wr_clk           (wr_clk),
+    .wr_rst_n         (wr_rst_n),
+    .wr_crossing_rst_n(wr_crossing_rst_n),
+    .scan_en          (1'b0),
+    .wr_valid         (wr_valid),
+    .wr_data          (wr_data),
+    .wr_tag           (wr_tag),
+    .wr_payload       (wr_payload),
+    .dp_free          (dp_free),
+    .dp_blocked       (dp_blocked),
+    .dp_overflow      (dp_overflow),
+    .rd_clk           (rd_clk),
+    .rd_crossing_rst_n(rd_crossing_rst_n),
+    .rd_data          (rd_data),
+    .rd_tag           (rd_tag),
+    .rd_payload       (rd_payload),
+    .rd_empty         (rd_empty),
+    .rd_pop           (rd_pop)
   );
 
   // Reference words: word s carries s in its low 32 bits
@@ -322,14 +340,16 @@ module tb_dp_fifo;
     #500;
     drain_and_check("read resets");
 
-    // Read clock stopped during a write reset
+    // Read clock stopped during a write reset: the read side stays in the crossing reset, so
+    // the write side leaves its own and fills the crossing exactly to its depth
     #300;
     rd_running = 1'b0;
     #5;
     pulse_wr_reset(1.0);
     #300;
-    if (!dp_blocked || dp_free != 0) begin
-      fail("write side open while the read clock is stopped");
+    if (dp_blocked || dp_free != 0 || pushed - first_fresh_word != 16) begin
+      fail($sformatf("write side took %0d words while the read clock was stopped",
+                     pushed - first_fresh_word));
     end
     rd_running = 1'b1;
     #500;

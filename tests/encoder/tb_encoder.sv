@@ -394,7 +394,7 @@ module tb_encoder;
              skips - skips_before);
     steady_window(2000, "steady after tag mismatch");
 
-    // reset in mid-traffic; the crossing handshake holds the producer off for a while
+    // reset in mid-traffic; the crossing reset holds the producer off for a while
     apply_reset(7, 1'b1);
     repeat (20) @(posedge clk);
     producer_on = 1'b1;

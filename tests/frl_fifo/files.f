@@ -1,7 +1,6 @@
 rtl/sync2.sv
 rtl/clk_gate.sv
 rtl/rst_sync.sv
-rtl/cdc_reset_handshake.sv
 rtl/cdc_gray_pointer.sv
 rtl/cdc_pointer_sync.sv
 rtl/frl_fifo.sv

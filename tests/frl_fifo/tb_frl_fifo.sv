@@ -18,6 +18,8 @@ module tb_frl_fifo;
   logic rd_pin_n = 1'b0;
   logic wr_rst_n;
   logic rd_rst_n;
+  logic wr_crossing_rst_n;
+  logic rd_crossing_rst_n;
 
   initial begin
     #0.37;
@@ -53,6 +55,21 @@ module tb_frl_fifo;
     .rst_sync_n(rd_rst_n)
   );
 
+  // Crossing resets: both ends held while either pin is low
+  rst_sync u_wr_crossing_rst (
+    .clk       (wr_clk),
+    .rst_pin_n (wr_pin_n & rd_pin_n),
+    .test_mode (1'b0),
+    .rst_sync_n(wr_crossing_rst_n)
+  );
+
+  rst_sync u_rd_crossing_rst (
+    .clk       (rd_clk),
+    .rst_pin_n (wr_pin_n & rd_pin_n),
+    .test_mode (1'b0),
+    .rst_sync_n(rd_crossing_rst_n)
+  );
+
   // Device under test
   logic         wr_valid = 1'b0;
   logic [127:0] wr_data = '0;
@@ -69,24 +86,26 @@ module tb_frl_fifo;
   logic         rs_in_ready = 1'b0;
 
   frl_fifo dut (
-    .wr_clk        (wr_clk),
-    .wr_rst_n      (wr_rst_n),
-    .scan_en       (1'b0),
-    .wr_valid      (wr_valid),
-    .wr_data       (wr_data),
-    .wr_sb_first   (wr_sb_first),
-    .wr_resync     (wr_resync),
-    .wr_block_end  (wr_block_end),
-    .frl_overflow  (frl_overflow),
-    .rd_clk        (rd_clk),
-    .rd_rst_n      (rd_rst_n),
-    .rs_in_data    (rs_in_data),
-    .rs_in_valid   (rs_in_valid),
-    .rs_in_first   (rs_in_first),
-    .rs_in_last    (rs_in_last),
-    .rs_in_sb_first(rs_in_sb_first),
-    .rs_in_resync  (rs_in_resync),
-    .rs_in_ready   (rs_in_ready)
+    .wr_clk           (wr_clk),
+    .wr_rst_n         (wr_rst_n),
+    .wr_crossing_rst_n(wr_crossing_rst_n),
+    .scan_en          (1'b0),
+    .wr_valid         (wr_valid),
+    .wr_data          (wr_data),
+    .wr_sb_first      (wr_sb_first),
+    .wr_resync        (wr_resync),
+    .wr_block_end     (wr_block_end),
+    .frl_overflow     (frl_overflow),
+    .rd_clk           (rd_clk),
+    .rd_rst_n         (rd_rst_n),
+    .rd_crossing_rst_n(rd_crossing_rst_n),
+    .rs_in_data       (rs_in_data),
+    .rs_in_valid      (rs_in_valid),
+    .rs_in_first      (rs_in_first),
+    .rs_in_last       (rs_in_last),
+    .rs_in_sb_first   (rs_in_sb_first),
+    .rs_in_resync     (rs_in_resync),
+    .rs_in_ready      (rs_in_ready)
   );
 
   // Reference stream: entry number s holds pair 0 = s and three hashed pairs

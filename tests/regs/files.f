@@ -1,7 +1,8 @@
 rtl/sync2.sv
-rtl/reg_reset_link.sv
+rtl/rst_sync.sv
 rtl/reg_cfg_xfer.sv
 rtl/reg_event_sync.sv
 rtl/reg_snapshot.sv
 rtl/regs.sv
+tb/cells/kit_cells.sv
 tests/regs/tb_regs.sv

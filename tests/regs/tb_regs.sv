@@ -110,6 +110,12 @@ module tb_regs;
   logic        frl_rst_n = 1'b0;
   logic        core_rst_n = 1'b0;
   logic        dp_rst_n = 1'b0;
+  logic        frl_link_cfg_rst_n;
+  logic        frl_link_dest_rst_n;
+  logic        core_link_cfg_rst_n;
+  logic        core_link_dest_rst_n;
+  logic        dp_link_cfg_rst_n;
+  logic        dp_link_dest_rst_n;
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -161,63 +167,112 @@ module tb_regs;
   logic        alloc_load;
   logic        scramble_enable;
 
+  // Link crossing resets: both ends held while the cfg reset or the domain's reset is low
+  rst_sync u_frl_link_cfg_rst (
+    .clk       (cfg_clk),
+    .rst_pin_n (cfg_rst_n & frl_rst_n),
+    .test_mode (1'b0),
+    .rst_sync_n(frl_link_cfg_rst_n)
+  );
+
+  rst_sync u_frl_link_dest_rst (
+    .clk       (frl_clk),
+    .rst_pin_n (cfg_rst_n & frl_rst_n),
+    .test_mode (1'b0),
+    .rst_sync_n(frl_link_dest_rst_n)
+  );
+
+  rst_sync u_core_link_cfg_rst (
+    .clk       (cfg_clk),
+    .rst_pin_n (cfg_rst_n & core_rst_n),
+    .test_mode (1'b0),
+    .rst_sync_n(core_link_cfg_rst_n)
+  );
+
+  rst_sync u_core_link_dest_rst (
+    .clk       (core_clk),
+    .rst_pin_n (cfg_rst_n & core_rst_n),
+    .test_mode (1'b0),
+    .rst_sync_n(core_link_dest_rst_n)
+  );
+
+  rst_sync u_dp_link_cfg_rst (
+    .clk       (cfg_clk),
+    .rst_pin_n (cfg_rst_n & dp_rst_n),
+    .test_mode (1'b0),
+    .rst_sync_n(dp_link_cfg_rst_n)
+  );
+
+  rst_sync u_dp_link_dest_rst (
+    .clk       (dp_clk),
+    .rst_pin_n (cfg_rst_n & dp_rst_n),
+    .test_mode (1'b0),
+    .rst_sync_n(dp_link_dest_rst_n)
+  );
+
   regs u_dut (
-    .cfg_clk           (cfg_clk),
-    .cfg_rst_n         (cfg_rst_n),
-    .frl_clk           (frl_clk),
-    .frl_rst_n         (frl_rst_n),
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .dp_clk            (dp_clk),
-    .dp_rst_n          (dp_rst_n),
-    .reg_req           (reg_req),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack),
-    .reg_err           (reg_err),
-    .reg_rdata         (reg_rdata),
-    .reg_irq           (reg_irq),
-    .core_clk_is_half  (core_clk_is_half),
-    .dp_clk_is_half    (dp_clk_is_half),
-    .frl_enable        (frl_enable),
-    .frl_locked        (frl_locked),
-    .lock_lost         (lock_lost),
-    .frl_overflow      (frl_overflow),
-    .char_errors       (char_errors),
-    .stream_enable     (stream_enable),
-    .exp_h_active      (exp_h_active),
-    .exp_h_total       (exp_h_total),
-    .exp_h_sync        (exp_h_sync),
-    .exp_v_active      (exp_v_active),
-    .exp_v_total       (exp_v_total),
-    .exp_v_sync        (exp_v_sync),
-    .alloc_start       (alloc_start),
-    .alloc_end         (alloc_end),
-    .alloc_x           (alloc_x),
-    .alloc_y           (alloc_y),
-    .alloc_now         (alloc_now),
-    .alloc_load        (alloc_load),
-    .alloc_applied     (alloc_applied),
-    .timing_match      (timing_match),
-    .timing_mismatch   (timing_mismatch),
-    .df_parse_error    (df_parse_error),
-    .sdp_overflow      (sdp_overflow),
-    .meas_h_total      (meas_h_total),
-    .meas_h_active     (meas_h_active),
-    .meas_h_sync       (meas_h_sync),
-    .meas_v_total      (meas_v_total),
-    .meas_v_active     (meas_v_active),
-    .meas_v_sync       (meas_v_sync),
-    .rs_block_done     (rs_block_done),
-    .rs_block_corrected(rs_block_corrected),
-    .rs_bad_block      (rs_bad_block),
-    .rs_cut_block      (rs_cut_block),
-    .rs_superblock_done(rs_superblock_done),
-    .dp_overflow       (dp_overflow),
-    .scramble_enable   (scramble_enable),
-    .dp_underflow      (dp_underflow),
-    .mtp_count         (mtp_count)
+    .cfg_clk             (cfg_clk),
+    .cfg_rst_n           (cfg_rst_n),
+    .frl_clk             (frl_clk),
+    .frl_rst_n           (frl_rst_n),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .dp_clk              (dp_clk),
+    .dp_rst_n            (dp_rst_n),
+    .frl_link_cfg_rst_n  (frl_link_cfg_rst_n),
+    .frl_link_dest_rst_n (frl_link_dest_rst_n),
+    .core_link_cfg_rst_n (core_link_cfg_rst_n),
+    .core_link_dest_rst_n(core_link_dest_rst_n),
+    .dp_link_cfg_rst_n   (dp_link_cfg_rst_n),
+    .dp_link_dest_rst_n  (dp_link_dest_rst_n),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_err             (reg_err),
+    .reg_rdata           (reg_rdata),
+    .reg_irq             (reg_irq),
+    .core_clk_is_half    (core_clk_is_half),
+    .dp_clk_is_half      (dp_clk_is_half),
+    .frl_enable          (frl_enable),
+    .frl_locked          (frl_locked),
+    .lock_lost           (lock_lost),
+    .frl_overflow        (frl_overflow),
+    .char_errors         (char_errors),
+    .stream_enable       (stream_enable),
+    .exp_h_active        (exp_h_active),
+    .exp_h_total         (exp_h_total),
+    .exp_h_sync          (exp_h_sync),
+    .exp_v_active        (exp_v_active),
+    .exp_v_total         (exp_v_total),
+    .exp_v_sync          (exp_v_sync),
+    .alloc_start         (alloc_start),
+    .alloc_end           (alloc_end),
+    .alloc_x             (alloc_x),
+    .alloc_y             (alloc_y),
+    .alloc_now           (alloc_now),
+    .alloc_load          (alloc_load),
+    .alloc_applied       (alloc_applied),
+    .timing_match        (timing_match),
+    .timing_mismatch     (timing_mismatch),
+    .df_parse_error      (df_parse_error),
+    .sdp_overflow        (sdp_overflow),
+    .meas_h_total        (meas_h_total),
+    .meas_h_active       (meas_h_active),
+    .meas_h_sync         (meas_h_sync),
+    .meas_v_total        (meas_v_total),
+    .meas_v_active       (meas_v_active),
+    .meas_v_sync         (meas_v_sync),
+    .rs_block_done       (rs_block_done),
+    .rs_block_corrected  (rs_block_corrected),
+    .rs_bad_block        (rs_bad_block),
+    .rs_cut_block        (rs_cut_block),
+    .rs_superblock_done  (rs_superblock_done),
+    .dp_overflow         (dp_overflow),
+    .scramble_enable     (scramble_enable),
+    .dp_underflow        (dp_underflow),
+    .mtp_count           (mtp_count)
   );
 
   // Test variables
