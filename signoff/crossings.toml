@@ -1,33 +1,21 @@
 # Clock-domain crossings and structure allowances of rajang_pcon
 
-# FIFO pointers and reset handshakes
+# FIFO pointers and register links, each end cleared by its crossing reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frl_fifo.u_wr_pointer.gray", "u_frl_fifo.u_rd_pointer.gray"]
-reason = "Gray-coded write and read pointers of the FRL crossing, each through a two-flop synchronizer in the clock of the side that reads it"
+from = ["u_frl_fifo.u_wr_pointer.gray_q", "u_frl_fifo.u_rd_pointer.gray_q"]
+reason = "Gray-coded write and read pointers of the FRL crossing, each through a two-flop synchronizer in the clock of the side that reads it. Each pointer reads 0 on the far side while its own end is in the crossing reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dp_fifo.u_wr_pointer.gray", "u_dp_fifo.u_rd_pointer.gray"]
-reason = "Gray-coded write and read pointers of the DP crossing, each through a two-flop synchronizer in the clock of the side that reads it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_frl_fifo.u_wr_handshake.local_req", "u_frl_fifo.u_wr_handshake.local_ack", "u_frl_fifo.u_rd_handshake.local_req", "u_frl_fifo.u_rd_handshake.local_ack", "u_dp_fifo.u_wr_handshake.local_req", "u_dp_fifo.u_wr_handshake.local_ack", "u_dp_fifo.u_rd_handshake.local_req", "u_dp_fifo.u_rd_handshake.local_ack"]
-reason = "Request and acknowledge of the reset handshake between the two sides of each FIFO crossing, levels that change only after the far side has answered, each through a two-flop synchronizer"
-
-# Register block links, events and status levels
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_frl_link.cfg_req_q", "u_regs.u_frl_link.cfg_ack_q", "u_regs.u_frl_link.dest_req_q", "u_regs.u_frl_link.dest_ack_q", "u_regs.u_core_link.cfg_req_q", "u_regs.u_core_link.cfg_ack_q", "u_regs.u_core_link.dest_req_q", "u_regs.u_core_link.dest_ack_q", "u_regs.u_dp_link.cfg_req_q", "u_regs.u_dp_link.cfg_ack_q", "u_regs.u_dp_link.dest_req_q", "u_regs.u_dp_link.dest_ack_q"]
-reason = "Request and acknowledge of the reset link between the register block and each destination domain, levels through a two-flop synchronizer on the far side"
+from = ["u_dp_fifo.u_wr_pointer.gray_q", "u_dp_fifo.u_rd_pointer.gray_q"]
+reason = "Gray-coded write and read pointers of the DP crossing, each through a two-flop synchronizer in the clock of the side that reads it. Each pointer reads 0 on the far side while its own end is in the crossing reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_frl_events.toggle_q", "u_regs.u_core_events.toggle_q", "u_regs.u_dp_events.toggle_q", "u_regs.u_frl_events.seen_q", "u_regs.u_core_events.seen_q", "u_regs.u_dp_events.seen_q"]
-reason = "Event toggles into the register block and the seen copies returned to each source. A toggle flips once per event and waits until its seen copy has come back, and each level crosses through a two-flop synchronizer"
+reason = "Event toggles into the register block and the seen copies returned to each source. A toggle flips once per event and waits until its seen copy has come back, and each level crosses through a two-flop synchronizer. Both read 0 on the far side while their own end is in the link's crossing reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -35,25 +23,10 @@ from = ["u_regs.frl_locked_q", "u_regs.timing_match_q", "u_clk_rst.u_core_mux.u_
 to = ["u_regs.u_level_sync.stage1_q"]
 reason = "Status levels registered in their own clock (FRL lock, timing match, and the half-rate tap's gate enable of each clock mux, read as clk_is_half), through a two-flop synchronizer in cfg_clk"
 
-# Configuration and counter-copy handshakes, cleared by the reset link
-
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_frl_xfer.req_q", "u_regs.u_frl_xfer.ack_q", "u_regs.u_frl_snapshot.req_q", "u_regs.u_frl_snapshot.ack_q"]
-gated_by = ["u_regs.u_frl_link.dest_req_q", "u_regs.u_frl_link.dest_ack_q", "u_regs.u_frl_link.u_to_dest.stage2_q", "u_regs.u_frl_link.cfg_req_q", "u_regs.u_frl_link.cfg_ack_q", "u_regs.u_frl_link.u_to_cfg.stage2_q"]
-reason = "Four-phase request and acknowledge of the frl configuration transfer and counter copy, each through a two-flop synchronizer that the frl reset link clears while its own side is blocked"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_core_xfer.req_q", "u_regs.u_core_xfer.ack_q", "u_regs.u_alloc_xfer.req_q", "u_regs.u_alloc_xfer.ack_q", "u_regs.u_core_snapshot.req_q", "u_regs.u_core_snapshot.ack_q"]
-gated_by = ["u_regs.u_core_link.dest_req_q", "u_regs.u_core_link.dest_ack_q", "u_regs.u_core_link.u_to_dest.stage2_q", "u_regs.u_core_link.cfg_req_q", "u_regs.u_core_link.cfg_ack_q", "u_regs.u_core_link.u_to_cfg.stage2_q"]
-reason = "Four-phase request and acknowledge of the core configuration and allocation transfers and the core counter copy, each through a two-flop synchronizer that the core reset link clears while its own side is blocked"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_dp_xfer.req_q", "u_regs.u_dp_xfer.ack_q", "u_regs.u_dp_snapshot.req_q", "u_regs.u_dp_snapshot.ack_q"]
-gated_by = ["u_regs.u_dp_link.dest_req_q", "u_regs.u_dp_link.dest_ack_q", "u_regs.u_dp_link.u_to_dest.stage2_q", "u_regs.u_dp_link.cfg_req_q", "u_regs.u_dp_link.cfg_ack_q", "u_regs.u_dp_link.u_to_cfg.stage2_q"]
-reason = "Four-phase request and acknowledge of the dp configuration transfer and counter copy, each through a two-flop synchronizer that the dp reset link clears while its own side is blocked"
+from = ["u_regs.u_frl_xfer.req_q", "u_regs.u_frl_xfer.ack_q", "u_regs.u_frl_snapshot.req_q", "u_regs.u_frl_snapshot.ack_q", "u_regs.u_core_xfer.req_q", "u_regs.u_core_xfer.ack_q", "u_regs.u_alloc_xfer.req_q", "u_regs.u_alloc_xfer.ack_q", "u_regs.u_core_snapshot.req_q", "u_regs.u_core_snapshot.ack_q", "u_regs.u_dp_xfer.req_q", "u_regs.u_dp_xfer.ack_q", "u_regs.u_dp_snapshot.req_q", "u_regs.u_dp_snapshot.ack_q"]
+reason = "Four-phase request and acknowledge of each configuration transfer and counter copy, each through a two-flop synchronizer on the far side. Both levels read 0 on the far side while their own end is in the link's crossing reset, which clears both ends together"
 
 # Data held while a handshake settles
 
@@ -82,9 +55,14 @@ reason = "Counter and measurement hold registers, loaded in their own clock as t
 [[crossing]]
 scheme = "reset"
 from = ["frl_rst_n", "core_rst_n", "dp_rst_n", "cfg_rst_n"]
-to = ["u_clk_rst.u_frl_rst.u_stage*", "u_clk_rst.u_core_rst.u_stage*", "u_clk_rst.u_dp_rst.u_stage*", "u_clk_rst.u_cfg_rst.u_stage*"]
+to = ["u_clk_rst.u_frl_rst.u_stage*", "u_clk_rst.u_core_rst.u_stage*", "u_clk_rst.u_dp_rst.u_stage*", "u_clk_rst.u_cfg_rst.u_stage*", "u_clk_rst.u_frl_fifo_wr_rst.u_stage*", "u_clk_rst.u_frl_fifo_rd_rst.u_stage*", "u_clk_rst.u_dp_fifo_wr_rst.u_stage*", "u_clk_rst.u_dp_fifo_rd_rst.u_stage*", "u_clk_rst.u_frl_link_cfg_rst.u_stage*", "u_clk_rst.u_frl_link_dest_rst.u_stage*", "u_clk_rst.u_core_link_cfg_rst.u_stage*", "u_clk_rst.u_core_link_dest_rst.u_stage*", "u_clk_rst.u_dp_link_cfg_rst.u_stage*", "u_clk_rst.u_dp_link_dest_rst.u_stage*"]
 modes = ["full", "half"]
-reason = "Reset pin into its domain's reset synchronizer, which sets both stages at once and releases the domain two clock edges later"
+reason = "Reset pin into its domain's reset synchronizer, and with the pin of the far domain through an AND cell into the crossing reset synchronizers of every crossing and register link it touches, one in each end's clock. Each synchronizer sets both stages at once and releases its end two of its own clock edges after the later pin rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.u_frl_fifo_wr_rst.u_stage2", "u_clk_rst.u_frl_fifo_rd_rst.u_stage2", "u_clk_rst.u_dp_fifo_wr_rst.u_stage2", "u_clk_rst.u_dp_fifo_rd_rst.u_stage2", "u_clk_rst.u_frl_link_cfg_rst.u_stage2", "u_clk_rst.u_frl_link_dest_rst.u_stage2", "u_clk_rst.u_core_link_cfg_rst.u_stage2", "u_clk_rst.u_core_link_dest_rst.u_stage2", "u_clk_rst.u_dp_link_cfg_rst.u_stage2", "u_clk_rst.u_dp_link_dest_rst.u_stage2"]
+reason = "Crossing reset of one end, which forces that end's pointers and handshake levels to 0 towards the far end as soon as it asserts, so that an end whose clock is stopped never shows the far end an old value. It reaches only the far end's synchronizer first stages, and the far end is held in its own crossing reset from the same pins at the same moment"
 
 [[crossing]]
 scheme = "other"
