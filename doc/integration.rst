@@ -146,6 +146,11 @@ block itself, and the stream resumes at a line start. Hold frl_rst_n low while t
 short pulses on frl_clk, for example while it relocks at a new rate. In test_mode the reset pins reach
 the logic directly.
 
+Inside the block each pin also resets both ends of the crossings and register links of its domain,
+through reset synchronizers in the neighbouring domains' clocks. A pin therefore reaches the
+synchronizers of up to three other clocks. These paths are covered by the bound that the
+constraints give the reset pins (2 ns, hold unchecked), and need nothing further from the chip.
+
 
 Register port
 =============

@@ -256,7 +256,7 @@ next opportunity returns the new value. Values from the other domains reach the 
        consistent copy
    * - STATUS busy bits
      - 1 from the edge of a write that changes the group's value, or while the group's link is in
-       its reset handshake, until the domain has taken the newest values and the handshake is idle
+       its crossing reset, until the domain has taken the newest values and the transfer is idle
 
 
 Register map
@@ -763,8 +763,8 @@ start (within one MTP, 105.6 ns at full rate, plus the handshake).
 
 A domain that leaves reset runs on its configuration's reset values until the reload arrives:
 frl_enable = 0, stream_enable = 0 with the expected timing 0, scramble_enable = 1, and no slots. The
-reload follows the link's reset handshake within a few cfg_clk cycles, and its busy bit in STATUS
-then returns to 0.
+reload starts a few cfg_clk cycles after the link's crossing reset releases the register side, and
+its busy bit in STATUS returns to 0 once the domain has taken it.
 
 
 Where requests meet
@@ -787,8 +787,8 @@ Where requests meet
        the domain. The busy bit stays 1 until the newest values are taken.
    * - a configuration group
      - a write and a domain's reset
-     - The reset handshake on the link cuts short any transfer in flight. When it completes, one
-       transfer of the newest values follows.
+     - The link's crossing reset cuts short any transfer in flight. When it releases the register
+       side, one transfer of the newest values follows.
    * - the allocation channel
      - a trigger while a triggered transfer is in flight
      - Acknowledged at once. STATUS.alloc_applied clears. After the first is applied (FLAGS and
@@ -847,7 +847,10 @@ Resets of one domain alone
 ==========================
 
 A reset pin may be asserted at any time for any width. The domain enters reset at once and leaves it
-two of its own clock edges after the pin rises. No port accepts a transfer while the logic behind it
+two of its own clock edges after the pin rises. The pin also resets both ends of every crossing and
+register link of the domain, the far domain's end included, and each end restarts two of its own
+clock edges after the later of the two pins rises. A second pulse during that restart only delays
+it. No port accepts a transfer while the logic behind it
 is in reset: the FRL lanes are ignored, dp_tx_data is 0 and the register port gives no acknowledge.
 
 .. list-table::
@@ -867,7 +870,7 @@ is in reset: the FRL lanes are ignored, dp_tx_data is 0 and the register port gi
        next block starts if a block was in progress. FRL_CHAR_ERRORS holds, then counts from 0.
        The reset does not set FLAGS.lock_lost.
    * - core_rst_n
-     - Taken, but dropped until the next superblock after the crossing's handshake, without
+     - Taken, but dropped until the next superblock after the crossing reset, without
        FLAGS.frl_overflow.
      - MTP headers go on with zero words in slots 1 to 63. FLAGS.dp_underflow sets. After the reset
        the encoder relocks and the stream resumes at a line start in the same slots.
@@ -887,8 +890,9 @@ is in reset: the FRL lanes are ignored, dp_tx_data is 0 and the register port gi
        The busy bits read 1 until the defaults are delivered. Counter and MEAS copies read 0 until
        their next refresh, then the domains' running values.
 
-An event in a domain whose link to the register block is in its reset handshake is held in that
-domain and sets its flag when the handshake completes, unless the domain is reset first.
+An event in a domain whose link to the register block is in its crossing reset is held in that
+domain and sets its flag once both ends of the link are out of it, unless the domain is reset
+first.
 
 A test of each reset alone asserts it in mid-traffic, then makes a register access in the first
 cycle after the reset ends and checks the result against the table.

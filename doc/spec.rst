@@ -40,7 +40,7 @@ Design overview
      - 5,000
    * - FRL crossing (``u_frl_fifo``)
      - frl_clk to core_clk
-     - asynchronous FIFO of 8 entries, reset handshake, split into RS beats
+     - asynchronous FIFO of 8 entries, crossing reset, split into RS beats
      - none
      - 2,000
    * - RS decoder (``u_rs_dec``)
@@ -65,7 +65,7 @@ Design overview
      - 6,000
    * - DP crossing (``u_dp_fifo``)
      - core_clk to dp_clk
-     - asynchronous FIFO of 16 entries, credit count, reset handshake
+     - asynchronous FIFO of 16 entries, credit count, crossing reset
      - none
      - 3,500
    * - Encoder (``u_encoder``)
@@ -212,10 +212,10 @@ timed only through the crossings below, each with a maximum-delay bound and no h
      - scheme
    * - frl_clk
      - core_clk
-     - asynchronous FIFO, Gray pointers through two-flop synchronizers, reset handshake
+     - asynchronous FIFO, Gray pointers through two-flop synchronizers, crossing reset
    * - core_clk
      - dp_clk
-     - asynchronous FIFO, Gray pointers through two-flop synchronizers, reset handshake
+     - asynchronous FIFO, Gray pointers through two-flop synchronizers, crossing reset
    * - cfg_clk
      - frl, core, dp
      - configuration snapshot taken over by a four-phase request and acknowledge
@@ -227,7 +227,7 @@ timed only through the crossings below, each with a maximum-delay bound and no h
      - two-flop chains inside each glitch-free mux
    * - reset pins
      - each domain
-     - reset synchronizers, and a reset handshake across each FIFO and configuration link
+     - reset synchronizers, and a crossing reset on both ends of each FIFO and configuration link
 
 
 FRL receive
@@ -355,8 +355,7 @@ still being read out, which the schedule below excludes.
 
 If an entry arrives while the FIFO is full, it is dropped, the event frl_overflow fires, and the
 writer drops every entry until the next sb_first, which it writes with resync = 1. While the
-write side is blocked by the reset handshake, entries are dropped in the same way without the
-event. The read side holds its output invalid while the FIFO is empty, which is normal inside a
+write side is in its crossing reset, entries are dropped in the same way without the event. The read side holds its output invalid while the FIFO is empty, which is normal inside a
 block because the core reads 1.5 times faster than the FRL writes.
 
 
@@ -708,7 +707,7 @@ Stopped stream
 --------------
 
 The stream is stopped when stream_enable = 0 or the range has no slots, and the DP side is blocked
-while it is in reset or in the crossing's reset handshake. In either case the packer discards
+while the write side of the DP crossing is in its crossing reset and for one cycle after it. In either case the packer discards
 groups up to the next line start, holds the flush request to the deframer (which discards whole
 secondary-data packets), and resumes at a line start. The line buffer therefore keeps draining and
 never holds the FRL back while no stream runs, so the deframer can measure the timing that is
@@ -727,7 +726,7 @@ DP crossing
 ===========
 
 The DP crossing is an asynchronous FIFO of 16 entries of {data[127:0], tag[5:0], payload}, with
-Gray pointers and the reset handshake. Its write side gives the packer the free count and a
+Gray pointers and a crossing reset. Its write side gives the packer the free count and a
 blocked flag. An overflow (a write when full) never happens in normal operation, and an underflow
 is the encoder finding it empty when it needs a word. Both are sticky flags.
 
@@ -872,8 +871,8 @@ transfer starts. Otherwise the group is marked dirty, and a transfer of the newe
 when the one in flight completes. A destination whose clock is stopped leaves its transfer
 outstanding, which shows as a busy bit in STATUS, and nothing else waits for it.
 
-Each configuration link has a reset handshake like the crossings' (see `Resets`_). When either end
-leaves reset, the group is sent again: the current values to frl, core and dp, and on the
+Each configuration link has a crossing reset like the FIFO crossings' (see `Resets`_). When it
+releases the register side, the group is sent again: the current values to frl, core and dp, and on the
 allocation channel the last applied copy in mode "now". A cfg reset returns every register to its
 default and so sends the defaults to every domain, which stops the stream until software programs
 it again. A trigger transfers the pending range and X.Y in mode "at boundary", and its transfer is
@@ -998,19 +997,45 @@ final clock, so a domain leaves reset two of its own edges after the pin rises. 
 uses a synchronous reset from that synchronizer, because ASAP7's scan flops have no asynchronous
 reset. In test_mode the raw pin passes through, so the tester controls reset in shift.
 
-The reset of a crossing is a handshake, and so is the reset of each configuration link. Each side
-X has a request flop req_x (reset value 1) and an acknowledge flop ack_x (reset value 0).
+Each FIFO crossing and each configuration link also has a crossing reset, the AND of its two
+domains' pins:
 
-1. While X is in reset its pointer is 0, req_x = 1, ack_x = 0, and it is blocked.
-2. After reset X keeps req_x = 1 until it sees the other side's acknowledge through its
-   synchronizer, then clears req_x, and stays blocked until that acknowledge has dropped again.
-3. The other side Y, on seeing req_x = 1, clears its own pointer and its copy of X's pointer,
-   raises ack_y and stays blocked while it sees req_x = 1 or ack_y is 1. When it sees req_x = 0
-   it clears ack_y and unblocks.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-A blocked write side reports full and a blocked read side reports empty. A pulse of any width, or a
-clock stopped on one side, then only delays the restart, and neither side can see a stale or
-half-changed pointer from the other.
+   * - crossing
+     - pins
+     - ends
+   * - FRL crossing
+     - frl_rst_n, core_rst_n
+     - frl_clk, core_clk
+   * - DP crossing
+     - core_rst_n, dp_rst_n
+     - core_clk, dp_clk
+   * - frl, core and dp links
+     - cfg_rst_n and the domain's pin
+     - cfg_clk and the domain's clock
+
+The crossing reset is asserted asynchronously on both ends at once and released on each end
+through a two-flop synchronizer in that end's clock. Each end leaves it two of its own edges after
+the later of its two pins rises. It resets the crossing's own logic on each end: the
+pointers and their synchronizers, the DP read side's head word and the DP write side's blocked
+flag, and each link's request, acknowledge, toggle and seen flops with their synchronizers. All
+other logic keeps its domain reset. Each flop that crosses to the other end is gated with the
+crossing reset of its end, and the far end reads 0 from the moment the reset asserts, even while
+this end's clock is stopped and the flop itself has not been cleared yet.
+
+This gives the following rule. Any pulse of either pin, of any width, resets both ends, and both
+pointers restart from 0. An end that is out of reset while the other is still in it sees the
+crossing empty (read side) or fills it at most to its depth (write side, since the read pointer
+stays at 0). It does not see a stale or half-changed pointer or level. A further pulse of either
+pin while the ends are still restarting only starts the restart again, and a stopped clock only
+delays its own end's release. For example, a receive PHY that retrains may pulse frl_rst_n three
+times within 20 ns. Each pulse clears both ends of the FRL crossing and of the frl link, and the
+core end of the FRL crossing leaves its crossing reset two core_clk edges after the last pulse
+ends, whatever frl_clk does meanwhile. The core end then sees the crossing empty until the frl end
+has left its crossing reset and written again.
 
 .. list-table::
    :header-rows: 1
@@ -1019,20 +1044,20 @@ half-changed pointer from the other.
    * - reset alone
      - effect inside the block
    * - frl_rst_n
-     - FRL receive unlocks and its counter clears. The FRL crossing handshakes and the core side
-       sees it empty. The RS decoder drops the partial block as cut when the next block starts, the
-       next delivered block carries resync, and the deframer aborts the line in progress. The frl
-       configuration is sent again.
+     - FRL receive unlocks and its counter clears. Both ends of the FRL crossing are reset and the
+       core side sees it empty. The RS decoder drops the partial block as cut when the next block
+       starts, the next delivered block carries resync, and the deframer aborts the line in
+       progress. The frl configuration is sent again.
    * - core_rst_n
      - The whole middle clears (RS decoder, deframer, line buffer, ring, packer, counters and
        measurement) and the core clock runs on its full-rate tap while the pin is low. Both
-       crossings handshake. The FRL writer drops entries up to the next superblock after the
-       handshake, and the encoder underflows and relocks. The core configuration is sent again,
-       and the allocation channel sends the last applied copy in mode "now".
+       crossings are reset at both ends. The FRL writer drops entries up to the next superblock
+       after its crossing reset, and the encoder underflows and relocks. The core configuration is
+       sent again, and the allocation channel sends the last applied copy in mode "now".
    * - dp_rst_n
      - The encoder restarts at MTP 0 and the dp clock runs on its full-rate tap while the pin is
-       low. The DP crossing handshakes. The packer sees the crossing blocked, discards lines,
-       flushes the ring and resumes at a line start with its allocation unchanged. The dp
+       low. Both ends of the DP crossing are reset. The packer sees the crossing blocked, discards
+       lines, flushes the ring and resumes at a line start with its allocation unchanged. The dp
        configuration is sent again.
    * - cfg_rst_n
      - Registers return to their defaults and the port gives no acknowledge. The defaults are sent
