@@ -189,6 +189,11 @@ abstract_check_case: $(VIEW_LIBS)
 	@grep -E '^FAIL ' $(BUILD)/abstract_check_case/check.log
 	@echo "abstract_check failed the full-rate model under half-rate budgets"
 
+# Release copies of the LEF and the timing models in views/, which sign-off holds equal to a fresh build
+.PHONY: release_views
+release_views: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
+	cp $^ views/
+
 # A small picture of the layout
 .PHONY: picture
 picture: runs/$(DESIGN).png
