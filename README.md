@@ -93,6 +93,10 @@ command's early check of the placed design in all three modes. Single steps:
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | the rest of the flow, to GDS and the hand-off views |
 | `make abstract_check`, `make abstract_check_case` | each mode's timing model at each corner held to the flat timing of the routed block, port by port; the full-rate model under the half-rate budgets, which must fail |
 | `make targets`, `make targets_cases` | the targets sign-off does not measure, and their failing cases |
-| `make signoff` | the layout to GDS, every own script, then the whole sign-off run |
+| `make gate_bench`, `make gate_case` | the top-level testbench (reset_bounce, rate_switch) on the routed netlist; the same on a copy whose dp reset is cut, which must fail |
+| `make mux_sdf`, `make mux_sdf_case` | both clock muxes of the routed netlist with the layout's delays at SS and FF, selects switched and reversed at random phase; the same without the token interlock and without delays, which must fail |
+| `make worst_paths` | the five worst setup paths at SS in full and half and the five worst hold paths at FF, for the run records |
+| `make floorplan_picture`, `make clock_insertion` | the README's floorplan picture; the clock insertion of frl_clk and dp_clk per mode and corner |
+| `make signoff` | the layout to GDS and the views, every own script in four lanes side by side, then the whole sign-off run |
 
 build/ holds every result; it may be a link to a cache folder outside the checkout.
