@@ -78,7 +78,7 @@ Clock selects and rate switch
 
 core_clk_sel and dp_clk_sel choose the full-rate tap at 0 and the half-rate tap at 1. They are
 asynchronous and may change at any time and in any phase, including back before a switch has
-finished. A switch takes about four edges of the old tap and four of the new one, during which the
+finished. A switch takes about four edges of the old tap and three of the new one, during which the
 domain's clock pauses without any short pulse, and STATUS shows its end (core_clk_is_half,
 dp_clk_is_half) within 3 cfg_clk cycles. While core_rst_n or dp_rst_n is low, that mux runs on its
 full-rate tap whatever its select, and it moves to the selected tap after the release.

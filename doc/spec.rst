@@ -905,20 +905,22 @@ Each side has, all clocked by its own tap:
 * the enable of its clock gate (``u_a_enable``).
 
 Side A holds the token while its pass bit equals its copy of B's, and side B while its pass bit
-differs from its copy of A's. A side that holds the token and is wanted sets its enable. A side
-that is not wanted clears its enable, and on the next edge, with the enable low, it toggles its pass
-bit and so gives the token away at once. The other side sees the toggle two or three of its own edges
-later and only then holds the token. It sets its enable if it is wanted, or hands the token straight
-back if the select has reversed meanwhile. The two sides never hold the token together, so the two
-gates are never open together, whatever the select does.
+differs from its copy of A's. A side's gate is open while it holds the token and is wanted: the gate
+takes that decision straight from the side's own flops, and the enable flop repeats it an edge
+later. A side that is no longer wanted closes its gate for its next edge, and one edge after its
+enable flop has fallen it toggles its pass bit and so gives the token away at once. The other side
+sees the toggle two or three of its own edges later and only then holds the token. Its gate opens
+for its next edge if it is wanted, or it hands the token straight back if the select has reversed
+meanwhile. The two sides never hold the token together, so the two gates are never open together,
+whatever the select does.
 
 The ICG's latch holds its enable through the high phase, so every pulse that passes is a whole pulse
-of its tap. After the old side's last pulse the output stays low for at least half a period of the
-old tap and three edges of the new one. Every flop that samples an asynchronous input is the first
-stage of a two-flop synchronizer. An earlier version with a cross-coupled enable chain passed the
-zero-delay simulation, but on the routed netlist with the layout's delays a reversal of the select
-close to a tap edge let both gates open, with low pulses down to 0.42 ns at the core mux and 0.73 ns
-at the dp mux.
+of its tap. After the old side's last pulse the output stays low for at least one and a half periods
+of the old tap and two edges of the new one. Every flop that samples an asynchronous input is the
+first stage of a two-flop synchronizer. An earlier version with a cross-coupled enable chain passed
+the zero-delay simulation, but on the routed netlist with the layout's delays a reversal of the
+select close to a tap edge let both gates open, with low pulses down to 0.42 ns at the core mux and
+0.73 ns at the dp mux.
 
 A switch from A to B, with tap A rising at 0, 1, 2 ns and so on and tap B at 0.6, 2.6, 4.6 ns and so
 on, goes as follows when the select rises at 0.05 ns:
@@ -941,12 +943,12 @@ on, goes as follows when the select rises at 0.05 ns:
      - A
      - 0, 1, 0
      - 0, 1, 0
-     - A pulse 2.0 to 2.5 (the select has passed both synchronizers)
+     - A pulse 2.0 to 2.5, the last (the select has passed A's synchronizer and A's gate closes)
    * - 3.0
      - A
      - 0, 0, 0
      - 0, 1, 0
-     - A pulse 3.0 to 3.5, the last
+     - low
    * - 4.0
      - A
      - 0, 0, 1
@@ -956,23 +958,18 @@ on, goes as follows when the select rises at 0.05 ns:
      - B
      - 0, 0, 1
      - 1, 1, 0
-     - low, B holds the token
+     - low, B holds the token and its gate opens in the next low phase
    * - 8.6
      - B
      - 0, 0, 1
      - 1, 1, 1
-     - low, B's gate opens in the next low phase
-   * - 10.6
-     - B
-     - 0, 0, 1
-     - 1, 1, 1
-     - B pulses from 10.6
+     - B pulses from 8.6
 
 If the select falls again at 2.7 ns, A still gives the token away at 4.0 ns. B holds it from 6.6 ns
-but is no longer wanted, so it hands it back at 8.6 ns, A holds it from 10.0 ns, sets its enable at
-11.0 ns and pulses again from 12.0 ns. No pulse is shorter than one of its own tap's. Both taps of a
-mux must run while its select changes. A stopped tap holds the token until it runs again, and the
-output then stays low.
+but is no longer wanted, so it never opens and hands the token back at 8.6 ns. A holds it again from
+10.0 ns and pulses from 11.0 ns. No pulse is shorter than one of its own tap's. Both taps of a mux
+must run while its select changes. A stopped tap holds the token until it runs again, and the output
+then stays low.
 
 The mux flops are reset asynchronously by the domain's reset pin (core_rst_n for the core mux,
 dp_rst_n for the dp mux) to side A holding the token with its gate open. While that pin is low the domain runs on the full-rate

@@ -2,7 +2,7 @@
 // The two sides pass one token between them, and only the side that holds it may open its clock
 // gate. Each side keeps a pass flop that it toggles to hand the token over, and sees the other
 // side's pass flop through a two-flop synchronizer: A holds the token while the two pass bits are
-// equal, B while they differ. A side closes its gate first and hands the token over one edge later,
+// equal, B while they differ. A side closes its gate first and hands the token over an edge later,
 // so the new side can only open after the old one has stopped, whatever the select does meanwhile.
 // Reset (the domain's pin) gives the token to tap A and opens its gate.
 module clk_gf_mux (
@@ -31,8 +31,10 @@ module clk_gf_mux (
   logic a_want;
   logic b_want;
   logic a_pass_next_n;
+  logic a_enable_next;
   logic a_enable_next_n;
   logic b_pass_next_n;
+  logic b_enable_next;
   logic b_enable_next_n;
   logic a_gated;
   logic b_gated;
@@ -43,11 +45,15 @@ module clk_gf_mux (
   assign a_want = ~a_sel2;
   assign b_want = b_sel2;
 
-  // Next states, stored inverted because the cells only have QN. A side opens while it holds the
-  // token and is wanted, and hands the token over once its gate has been closed for an edge.
-  assign a_enable_next_n = ~(a_token & a_want);
+  // Next states, stored inverted because the cells only have QN. A side's gate is open while it holds
+  // the token and is wanted. The gate takes that decision straight from the flops of its own tap, and
+  // the enable flop repeats it an edge later, so that the token is handed over only once the gate has
+  // been closed for a whole edge.
+  assign a_enable_next = a_token & a_want;
+  assign b_enable_next = b_token & b_want;
+  assign a_enable_next_n = ~a_enable_next;
   assign a_pass_next_n = ~(a_pass ^ (a_token & ~a_want & ~a_enable));
-  assign b_enable_next_n = ~(b_token & b_want);
+  assign b_enable_next_n = ~b_enable_next;
   assign b_pass_next_n = ~(b_pass ^ (b_token & ~b_want & ~b_enable));
 
   // Side A: select and B's pass bit synchronized in tap A
@@ -153,14 +159,14 @@ module clk_gf_mux (
   // Gates and output
   ICGx1_ASAP7_75t_L u_a_gate (
     .CLK (clk_a),
-    .ENA (a_enable),
+    .ENA (a_enable_next),
     .SE  (1'b0),
     .GCLK(a_gated)
   );
 
   ICGx1_ASAP7_75t_L u_b_gate (
     .CLK (clk_b),
-    .ENA (b_enable),
+    .ENA (b_enable_next),
     .SE  (1'b0),
     .GCLK(b_gated)
   );
