@@ -57,10 +57,21 @@ because the macros' Liberty is typical only).
   a second word never lands on that entry. Both were tried and no test sees them; they stay listed.
   Four runs (lane_lead, overload, underflow, mtp_counter) were added for the other four survivors
   of record 05, and catch them.
-- The crossing handshake that carries resets between domains can lose consistency if one side is
-  reset twice inside its own handshake window.
-- The glitch-free clock mux interlock is listed to the crossing check as "other", so that check does
-  not verify it; the clock-mux unit test does.
+- Each crossing and register link is reset from both of its domains' pins. A bounded model check
+  of the FIFO crossings (scratch harness, not part of the repository) passed 54 to 55 steps for
+  safety and 50 to 51 for liveness with free clocks and pins; it is not a proof, and the links were
+  not modelled. The directed run reset_bounce passes, but it passed on the earlier handshake too,
+  whose double-reset fault only that model check showed, so the run alone would not catch a
+  regression of this kind.
+- A crossing reset asserts at once, while the logic that only its domain's own reset clears (the FRL
+  slot queue, the register block's flags) may still run, so for one cycle that logic can take a
+  pointer or flag on its way to the reset value. This was found by reading the RTL and is neither
+  modelled nor tested.
+- The clock mux check with the layout's delays allows 10 ps below half the faster tap's period,
+  because the buffers' rise and fall delays already give about 2.5 ps of duty-cycle distortion on a
+  steady clock. Pulses narrower than a cell's delay are filtered by the simulator.
+- In shift, the flow's timer leaves registers behind clock gates whose scan enable is held at 1
+  untimed; sign-off times them, and the model check and clock targets free scan_en for that reason.
 - The placed cell count is about 64,700, above the plan's 50,000, mostly in the deframer and the
   crossings.
 - The DRC runs on a fifth of the die's 10 um windows. Two draws of windows (the default and seed 7)
