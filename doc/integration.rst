@@ -6,8 +6,8 @@ Rajang-PCON is delivered as one hard block, ``rajang_pcon``, placed between the 
 wrapper on its west side and the DP transmit PHY wrapper on its east side. Its FRL pins are on the
 west edge, its DP pins on the east edge, and the register port, clocks, selects, resets and scan pins
 on the north edge. Signals use M1 to M7, and the supply pins are straps on M8. One layout serves full
-rate, half rate and scan shift. The outline and pin positions are fixed at RTL freeze, and the
-delivered LEF is the reference for both.
+rate, half rate and scan shift. The outline is fixed at RTL freeze, the floorplan fixes the lane and
+clock pins, and the delivered LEF is the reference for every pin's position.
 
 The ports, their budgets, the register port protocol and the registers are specified in
 *Rajang-PCON ports and registers*. These notes say what the chip around the block must provide.
@@ -68,7 +68,7 @@ time (no source, link training). The block then only holds the FRL side, and the
 the DP side go on.
 
 frl_clk and dp_clk reach their registers within 350 ps of the clock pin in both functional modes,
-mux included. On the delivered layout the latest of them sees the edge about 220 ps after the pin at
+mux included. On the delivered layout the latest of them sees the edge about 245 ps after the pin at
 the slow corner (see `Clock insertion`_). core_clk and cfg_clk have no such limit, and their
 insertion is in the Liberty views. The skew at each domain's registers stays within 80 ps.
 
@@ -117,9 +117,10 @@ Resets
 ======
 
 frl_rst_n, core_rst_n, dp_rst_n and cfg_rst_n are active low and asynchronous. Each may be asserted at
-any time, for any width and in any order, and each resets its own domain alone. A domain leaves reset
-two of its own clock edges after its pin rises. The register port takes its first request at the third
-rising cfg_clk edge after cfg_rst_n rises.
+any time, for any width and in any order. A pin resets its own domain and both ends of the crossings
+and register links that the domain shares with others (see the end of this section). A domain leaves
+reset two of its own clock edges after its pin rises. The register port takes its first request at
+the third rising cfg_clk edge after cfg_rst_n rises.
 
 At power-up:
 
@@ -146,10 +147,15 @@ block itself, and the stream resumes at a line start. Hold frl_rst_n low while t
 short pulses on frl_clk, for example while it relocks at a new rate. In test_mode the reset pins reach
 the logic directly.
 
-Inside the block each pin also resets both ends of the crossings and register links of its domain,
-through reset synchronizers in the neighbouring domains' clocks. A pin therefore reaches the
-synchronizers of up to three other clocks. These paths are covered by the bound that the
-constraints give the reset pins (2 ns, hold unchecked), and need nothing further from the chip.
+Each FIFO crossing (frl to core, core to dp) and each register link (cfg to frl, core and dp) is held
+in reset while either of its two domains' pins is low. This crossing reset is asserted on both ends at
+once and released on each end by a two-flop synchronizer in that end's clock, two of its edges after
+the later of the two pins rises. A second pulse during the restart only delays it, and an end whose
+clock is stopped delays its own release alone. For example, a frl_rst_n pulse also clears the core
+end of the FRL crossing, which reads empty until the frl end has left reset and written again.
+core_rst_n and cfg_rst_n therefore reach synchronizers in three other clocks, and frl_rst_n and
+dp_rst_n in two. These paths are covered by the bound that the constraints give the reset pins (2 ns,
+hold unchecked), and need nothing further from the chip.
 
 
 Register port
@@ -161,9 +167,9 @@ Outputs settle within 2.5 ns of that edge, which leaves the fabric 2.5 ns before
 clock's arrival at the port registers is in the Liberty views, and the fabric's cfg_clk must be
 balanced to it.
 
-An access is a request held until the acknowledge, which comes exactly one cycle after the block
-samples the request, whatever the other clocks do. Read data and the error bit are valid in the
-acknowledge cycle only. The port serves one access every two cycles at most. reg_irq is a level, the
+An access is a request held until the acknowledge, which is high for exactly the cycle after the
+edge that samples the request, whatever the other clocks do. Read data and the error bit are valid in
+the acknowledge cycle only. The port serves one access every two cycles at most. reg_irq is a level, the
 OR of the enabled FLAGS bits, and stays high until software clears the flags.
 
 
@@ -202,7 +208,8 @@ Scan
 There are eight chains, chain i from scan_in[i] to scan_out[i], and none crosses a clock domain.
 Chain 0 is in the cfg domain, chains 1 to 4 in the core domain, 5 in the dp domain and 6 and 7 in the
 frl domain. The delivered netlist holds the chains' order and lengths. Hold the four reset pins high while
-shifting. The glitch-free muxes' flops and the reset synchronizers are not scanned. The block's
+shifting. The glitch-free muxes' flops, the reset synchronizers (those of the crossing resets
+included) and the first stage of every other synchronizer are not scanned. The block's
 constraints and sign-off cover scan shift only, so capture cycles are not timed by them.
 
 
@@ -262,68 +269,99 @@ Pins and supplies
 
 The die is 231.606 x 144.72 um with its origin at the south-west corner, and the core is inset by
 2.16 um on every side. Signal pins are 84 x 24 nm shapes on M4 on the west and east edges and 24 x 84
-nm shapes on M5 on the north edge, and the south edge has none. The floorplan fixes the clock pins and
-gives every other group an edge or a stretch of the north edge, in which the pin placer chooses the
-order. Within a bus that order is not the lane order, so the delivered LEF is the reference for each
-pin's position. The spans below are those of the routed layout of commit ef138b4 (record 05).
+nm shapes on M5 on the north edge, and the south edge has none. The positions below are the pin
+centres of the routed layout of commit fb5b480 (record 06), which the delivered LEF repeats.
+
+The floorplan places the lane pins itself. They run up the west and east edges in lane order from the
+south end, lane n in bit order from its lowest bit, and are spread evenly over the core's height (y
+2.16 to 142.56 um), each pin at the centre of its share and on the nearest M4 track. On the west edge
+the 148 FRL pins share 140.40 um, a pitch of 0.949 um on average (0.912 or 0.960 um between
+neighbours), and each lane's frl_rx_valid bit follows its last data bit. On the east edge the 128 DP
+pins have a pitch of 1.097 um on average (1.056 or 1.104 um). The PHY wrappers can therefore bring
+each lane in at the height of its own pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 52 30
+   :widths: 12 8 50 30
 
    * - edge
-     - layer
-     - pins, from south to north or from west to east
-     - span along the edge (um)
+     - lane
+     - pins, from south to north
+     - y (um)
    * - west
-     - M4
-     - frl_rx_data (144 pins) and frl_rx_valid (4), mixed
-     - y 82.7 to 137.5
+     - 0
+     - frl_rx_data[0] to [35], frl_rx_valid[0]
+     - 2.652 to 36.780
+   * - west
+     - 1
+     - frl_rx_data[36] to [71], frl_rx_valid[1]
+     - 37.740 to 71.868
+   * - west
+     - 2
+     - frl_rx_data[72] to [107], frl_rx_valid[2]
+     - 72.828 to 107.004
+   * - west
+     - 3
+     - frl_rx_data[108] to [143], frl_rx_valid[3]
+     - 107.916 to 142.092
    * - east
-     - M4
-     - dp_tx_data (128)
-     - y 40.8 to 96.2
-   * - north
-     - M5
-     - frl_clk
-     - x 30.6
-   * - north
-     - M5
-     - reg_wdata (32), spread over the middle of the edge
-     - x 55.9 to 159.4
-   * - north
-     - M5
-     - frl_rst_n
-     - x 95.7
-   * - north
-     - M5
-     - scan_clk, core_clk_sel, core_rst_n
-     - x 115.8 to 116.0
-   * - north
-     - M5
-     - scan_in (8), scan_out (8), test_mode
-     - x 124.3 to 130.1
-   * - north
-     - M5
-     - core_clk_full, core_clk_half
-     - x 132.0 and 133.0
-   * - north
-     - M5
-     - cfg_rst_n, scan_en
-     - x 141.4 and 146.7
-   * - north
-     - M5
-     - reg_irq, reg_addr (16), reg_rdata (32), reg_write, reg_req, reg_ack, reg_err, with cfg_clk
-       at x 159.8
-     - x 150.8 to 163.9
-   * - north
-     - M5
-     - dp_rst_n, dp_clk_sel
-     - x 174.3 and 174.4
-   * - north
-     - M5
-     - dp_clk_full, dp_clk_half
-     - x 218.6 and 219.6
+     - 0
+     - dp_tx_data[0] to [31]
+     - 2.700 to 36.732
+   * - east
+     - 1
+     - dp_tx_data[32] to [63]
+     - 37.788 to 71.820
+   * - east
+     - 2
+     - dp_tx_data[64] to [95]
+     - 72.924 to 106.908
+   * - east
+     - 3
+     - dp_tx_data[96] to [127]
+     - 108.012 to 141.996
+
+On the north edge the clock pins are fixed by the flow. scan_clk stays at the middle of the edge,
+and after the first spread of the cells each other clock pin moves right above the middle of its
+domain's registers, where the frl, core and dp clock muxes are placed. The floorplan gives the other
+pins a stretch of the edge each (frl_rst_n west of the middle, dp_clk_sel and dp_rst_n east of the
+banks, and the register port, core_clk_sel, core_rst_n, cfg_rst_n, test_mode, scan_en and the scan
+pins the 120 um around the middle). Within a stretch the pin placer chooses the order, which follows
+no bit order and may change with the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - north edge (M5), from west to east
+     - x (um)
+   * - frl_clk
+     - 28.1
+   * - reg_wdata[31:16]
+     - 55.9 to 57.3
+   * - scan_en
+     - 89.6
+   * - frl_rst_n
+     - 95.7
+   * - scan_clk
+     - 115.8
+   * - core_clk_sel
+     - 119.5
+   * - core_rst_n
+     - 126.6
+   * - scan_out (8), scan_in (8) and test_mode, mixed
+     - 137.7 to 140.0
+   * - core_clk_full, core_clk_half
+     - 140.3 and 141.3
+   * - cfg_rst_n
+     - 142.0
+   * - reg_wdata[15:0], reg_addr (16), reg_rdata (32), reg_irq, reg_req, reg_write, reg_ack and
+       reg_err, mixed, with cfg_clk at x 156.8
+     - 149.8 to 167.8
+   * - dp_clk_sel, dp_rst_n
+     - 174.3 and 174.4
+   * - dp_clk_full, dp_clk_half
+     - 218.4 and 219.4
 
 The block has one supply pair. VDD and VSS are each brought out as seven M8 straps, 1.6 um wide, that
 run east to west over the whole core (x 2.16 to 229.446 um). A VSS strap lies 3.6 um south of each
@@ -381,8 +419,9 @@ block's full power at full rate comes from its workload run and is stated with e
 Hand-off views
 ==============
 
-``make views`` builds the views from a clean checkout into build/views/, and release copies of the
-LEF and the Liberty files are committed in views/ at the root of the repository. A corner is slow
+``make views`` builds the views from a clean checkout into build/views/. Release copies of the LEF
+and the Liberty files are committed in views/ at the root of the repository (``make release_views``),
+and sign-off holds them equal to a fresh build. A corner is slow
 (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 0 C) or fast (FF, 0.77 V, 25 C).
 
 .. list-table::
@@ -450,9 +489,9 @@ The chip provides the rest:
 Note that the clock-tree arcs of a tap pin (core_clk_full, core_clk_half, dp_clk_full, dp_clk_half)
 take their minimum from the glitch-free mux's own flops, which the tap clocks directly, and their
 maximum from the registers behind the mux. In the full-mode view at the slow corner of the layout of
-commit ef138b4, for example, dp_clk_full reads about 21 ps minimum and 208 ps maximum at the fastest
+commit fb5b480, for example, dp_clk_full reads about 23 ps minimum and 233 ps maximum at the fastest
 input transition, and the tap that the mode does not select reaches the mux's flops alone
-(dp_clk_half about 22 ps). The spread of the dp registers is therefore taken from `Clock insertion`_,
+(dp_clk_half 22 to 24 ps). The spread of the dp registers is therefore taken from `Clock insertion`_,
 not from those arcs.
 
 
@@ -460,7 +499,8 @@ Figures of the delivered layout
 ===============================
 
 The figures below belong to one layout and are refreshed together with each delivery. They are
-those of the routed layout of commit ef138b4, signed off in record 05 of the runs.
+those of the routed layout of commit fb5b480, the candidate for release 1.0, whose sign-off is
+record 06 of the runs.
 
 Clock insertion
 ---------------
@@ -469,7 +509,7 @@ The insertion delay runs from the clock pin to the clock pins of the domain's re
 glitch-free mux and the scan clock mux included. It is measured with each mode's SDC without driving
 cells, as the Liberty views are written, so no external driver is counted, and the early figure
 carries the constraints' early derate (0.95) and the late one their late derate (1.05). The frl
-domain has 3,107 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain 1,133,
+domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain 1,124,
 of which 128 drive dp_tx_data.
 
 .. list-table::
@@ -482,48 +522,48 @@ of which 128 drive dp_tx_data.
      - fast, min to max (ps)
    * - full
      - frl_clk, every frl register
-     - 154.7 to 206.3
-     - 93.7 to 120.4
+     - 162.4 to 209.8
+     - 96.6 to 121.6
    * - full
      - frl_clk, FRL port registers
-     - 162.0 to 195.9
-     - 94.5 to 113.4
+     - 167.6 to 204.4
+     - 97.7 to 119.7
    * - full
      - dp_clk_full, every dp register
-     - 180.4 to 218.7
-     - 106.7 to 129.2
+     - 202.8 to 245.2
+     - 118.8 to 142.8
    * - full
      - dp_clk_full, DP port registers
-     - 182.0 to 217.7
-     - 107.5 to 128.8
+     - 202.8 to 244.4
+     - 119.8 to 141.7
    * - half
      - frl_clk, every frl register
-     - 154.7 to 206.3
-     - 93.7 to 120.4
+     - 162.4 to 209.8
+     - 96.6 to 121.6
    * - half
      - frl_clk, FRL port registers
-     - 162.0 to 195.9
-     - 94.5 to 113.4
+     - 167.6 to 204.4
+     - 97.7 to 119.7
    * - half
      - dp_clk_half, every dp register
-     - 174.5 to 213.1
-     - 103.5 to 126.3
+     - 191.8 to 233.8
+     - 113.2 to 137.1
    * - half
      - dp_clk_half, DP port registers
-     - 176.2 to 212.2
-     - 104.3 to 125.9
+     - 191.8 to 233.0
+     - 114.2 to 136.0
    * - shift
      - scan_clk, every frl register
-     - 113.8 to 158.3
-     - 69.0 to 91.5
+     - 119.8 to 159.9
+     - 70.7 to 91.3
    * - shift
      - scan_clk, every dp register
-     - 89.8 to 113.2
-     - 53.8 to 67.8
+     - 101.1 to 126.8
+     - 60.5 to 75.1
 
 frl_clk passes only the scan clock mux, so its figures are the same in full and half. The sign-off
 target script (scripts/clock_targets.tcl) measures with the constraints' BUFx4 driver on the clock
-pin, and reads 218.0 ps (frl_clk) and 247.4 ps (dp_clk) at the slow corner in full, against the limit
+pin, and reads 220.8 ps (frl_clk) and 273.2 ps (dp_clk) at the slow corner in full, against the limit
 of 350 ps. The table comes from
 
 .. code-block:: text
@@ -544,13 +584,13 @@ Power and IR drop
      - value
      - source
    * - power, workload at full rate
-     - 68.3 mW
+     - 68.3 mW (to be refreshed)
      - runs/signoff.csv (power_mw), record 05
    * - of which the macros
-     - 45.3 mW
+     - 45.3 mW (to be refreshed)
      - record 05
    * - static IR drop, worst rail
-     - 16.3 mV, 2.33% (limit 3%)
+     - 16.3 mV, 2.33% (to be refreshed), limit 3%
      - record 05
 
 Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every
