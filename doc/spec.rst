@@ -1234,8 +1234,8 @@ Placed cells
 ------------
 
 The placed cell count is every standard cell of the layout except fill, taps (tap and end-cap cells)
-and the seven macros. The routed layout of record 05 has 64,651, against about 50,000 in the plan.
-The synthesized netlist of the same RTL has 55,872 cells, and the flow adds the rest:
+and the seven macros. The routed layout of record 06 (commit fb5b480) has 63,502, against about 50,000 in the plan.
+The synthesized netlist of the same RTL has 55,336 cells, and the flow adds the rest:
 
 .. list-table::
    :header-rows: 1
@@ -1245,51 +1245,51 @@ The synthesized netlist of the same RTL has 55,872 cells, and the flow adds the 
      - synthesized netlist
      - routed layout
    * - logic in the units
-     - 41,008
-     - 40,610
+     - 40,505
+     - 39,988
    * - flops
-     - 14,813
-     - 14,721 scan flops, 92 not scanned
+     - 14,780
+     - 14,672 scan flops, 108 not scanned
    * - clock gates
      - 28
      - 28
    * - tie cells
      - 2
-     - 65
+     - 85
    * - scan port gates and other top-level cells
      - 21
-     - 34
+     - 26
    * - clock tree buffers
      - 0
-     - 647
+     - 608
    * - hold delay cells
      - 0
-     - 5,266
+     - 4,908
    * - repair buffers
      - 0
-     - 2,634
+     - 2,450
    * - port buffers
      - 0
-     - 358
+     - 359
    * - gates remapped by timing repair
      - 0
-     - 196
+     - 270
    * - placed cells
-     - 55,872
-     - 64,651
+     - 55,336
+     - 63,502
    * - not counted: taps, fill
      -
-     - 4,926, 454,344
+     - 4,926, 455,793
 
 The count is above the plan for two reasons. First, the units came out of synthesis 6,700 cells above
-their estimates (55,850 against the 49,150 of the table under `Design overview`_). The deframer has
-12,241 cells against 6,500, the FRL receive 9,074 against 5,000, the register port 4,655 against
-3,000 and the two crossings 7,417 against 5,500, while the RS decoder has 7,351 against 14,000
-(record 02 gives the reasons). Second, the flow adds 8,779 cells, more than the 5,000 to 7,000
-planned, and most of them are hold delay cells. Of the 5,266 hold delay cells, 4,158 sit in front of
-scan inputs, 3,345 of them in the two crossing FIFOs, where a chain runs from one FIFO entry to the
-next and every entry has its own clock gate. 463 feed macro inputs and 645 functional paths. Repair
-buffers, the clock tree, port buffers and tie cells make up the rest, and repair removes about 400
+their estimates (55,314 against the 49,150 of the table under `Design overview`_). The deframer has
+11,889 cells against 6,500, the FRL receive 9,140 against 5,000, the register port 4,611 against
+3,000 and the two crossings 7,141 against 5,500, while the RS decoder has 7,345 against 14,000
+(record 02 gives the reasons). Second, the flow adds 8,166 cells, more than the 5,000 to 7,000
+planned, and most of them are hold delay cells. Of the 4,908 hold delay cells, 3,701 sit in front of
+scan inputs, 2,969 of them in the two crossing FIFOs, where a chain runs from one FIFO entry to the
+next and every entry has its own clock gate. 719 feed macro inputs and 425 functional paths. Repair
+buffers, the clock tree, port buffers and tie cells make up the rest, and repair removes about 430
 cells inside the units. ``python3 scripts/cell_kinds.py build/final/rajang_pcon.def
 build/synth/rajang_pcon.v`` gives these counts.
 
