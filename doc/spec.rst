@@ -1281,7 +1281,7 @@ The synthesized netlist of the same RTL has 55,336 cells, and the flow adds the 
      -
      - 4,926, 455,793
 
-The count is above the plan for two reasons. First, the units came out of synthesis 6,700 cells above
+The count is above the plan for two reasons. First, the units came out of synthesis 6,200 cells above
 their estimates (55,314 against the 49,150 of the table under `Design overview`_). The deframer has
 11,889 cells against 6,500, the FRL receive 9,140 against 5,000, the register port 4,611 against
 3,000 and the two crossings 7,141 against 5,500, while the RS decoder has 7,345 against 14,000
