@@ -20,39 +20,47 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is signed off: `make signoff` from a clean checkout of commit ef138b4 rebuilt the layout
-to GDS and the views, passed every own script, and ended with SIGNOFF PASS (29 checks passed in all
-three modes at SS, TT and FF; record 05 in runs/). The testbench of commit 24cf78f adds four runs
-after that run, and its function checks were run on their own. The RTL is frozen at commit e7f1286.
-The flow builds the routed layout, its GDS and the hand-off views in about four minutes, and a whole
-`make signoff` takes about 75 minutes on 8 threads. The block is one flat level, so the sign-off
-timing is the flat timing.
+Release 1.0 is the commit that adds record 06 and runs/signoff.csv to commit fb5b480, whose RTL,
+constraints, flow and views it keeps. `make signoff` from a clean checkout of fb5b480, with an empty
+HOME, rebuilt the layout to GDS and the views and passed every own
+script, and the sign-off command's record run on that build (size, placement, routing, power,
+slack, exceptions, constrained: 7 passed) wrote runs/signoff.csv (record 06 in runs/). The release
+run of the sign-off command, with every check and the record compared, is recorded in record 06.
+The outline is frozen at the figures of RTL freeze, and the RTL changed after freeze only for the
+crossing resets and the clock mux (record 06 gives the reasons). The flow builds the routed layout, its GDS and the hand-off views in
+about 20 minutes, and the own scripts of `make signoff` take about 20 more before the sign-off
+command's run. The block is one flat level, so the sign-off timing is the flat timing.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
 | FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | testbench workload run, sign-off bench | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +115.3 ps (core_clk, full, SS), +409.1 ps (half and shift); hold +7.4 ps (FF) | sign-off slack, record 05 | met |
-| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 218 ps, dp 247 ps (full, SS); dp 241 ps (half) | scripts/clock_targets.tcl, record 05 layout | met |
-| skew at most 80 ps per domain, and per scan domain in shift | at most 31.5 ps (core_clk, scan_core_clk), frl_clk 18.4 ps | scripts/clock_targets.tcl, record 05 layout | met |
-| outline 1.6:1, long side east-west | die 231.61 x 144.72 um (1.600:1), core 227.29 x 140.40 um | scripts/layout_targets.py, record 05 layout | met |
-| utilization 54% | 53.8% of 31,911 um2 | scripts/layout_targets.py, sign-off | met |
-| SLVT at most 32% of cells | 0.4% (256 of 64,586) | scripts/layout_targets.py | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +95.1 ps (full, SS), +364.9 ps (half), +364.9 ps (shift); hold +6.6 ps (worst, FF) | sign-off slack, record 06 | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 220.8 ps, dp 273.2 ps (full, SS); dp 260.7 ps (half) | scripts/clock_targets.tcl, record 06 layout | met |
+| skew at most 80 ps per domain, and per scan domain in shift | at most 24.0 ps (core_clk, scan_core_clk), frl_clk 15.9 ps | scripts/clock_targets.tcl, record 06 layout | met |
+| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 231.61 x 144.72 um (1.600:1, 33,518 um2), core 227.29 x 140.40 um | scripts/layout_targets.py, sign-off goals | met |
+| utilization 54% | 53.7% of 31,911 um2 | scripts/layout_targets.py, sign-off | met |
+| SLVT at most 32% of cells | 0.2% (148 of 63,417) | scripts/layout_targets.py | met |
 | signals on M1 to M7 | M2 to M7 used, nothing above M7 | sign-off routing | met |
-| pin sides | frl_rx west, dp_tx east, the rest north | scripts/layout_targets.py | met |
-| static IR drop at most 3% per rail | 2.33% (16.3 mV), an estimate with the specification's macro power | sign-off ir, record 05 | met |
-| DRC with the kit's deck | 0 markers beyond the rules stock blocks break | sign-off drc, record 05 | met |
-| testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage, record 05 | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants (bench, coverage and mutants on the testbench of commit 24cf78f) | met, two survivors |
+| pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
+| static IR drop at most 3% per rail | measured by the release run | sign-off ir, record 06 | see record 06 |
+| DRC with the kit's deck | measured by the release run | sign-off drc, record 06 | see record 06 |
+| testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage (CI run of commit ad4b411, same RTL and bench) | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants (same run) | met, two survivors |
+| timing models of each mode and corner within 5 ps of flat timing at every port | worst 2.94 ps (shift, SS, scan_in[6]) | make abstract_check, record 06 | met |
+| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4987 ns, dp 0.7987 ns (narrowest over SS and FF) | make mux_sdf, record 06 | met |
 
-Power at full rate with the workload is 68.3 mW, of which 45.3 mW are the macros' (an estimate,
-because the macros' Liberty is typical only).
+Power at full rate with the workload is 68.4 mW, of which 45.3 mW are the macros' (an estimate, because
+the macros' Liberty is typical only). Closed at this commit: the locked outline, the crossing resets
+and reset_bounce run, the token clock mux and its check with the layout's delays, every mode in the
+flow, the worst paths on record, the views of every mode and corner with their check, and the
+integration notes. Open: what the list below gives.
 
 ## Known weaknesses
 
-- Two mutants of the "all" draw survive the testbench. One leaves out the reset of a dp reset
-  synchronizer seen only at u_encoder.dp_underflow: that flag can differ only at the first reset
-  edge, while the event logic that would carry it to FLAGS is held in reset by the same reset, and
-  a dp reset during an underflow did not show it at the ports. The other stops a deframer staging
+- Two mutants of the "all" draw survive the testbench. One leaves out the reset of a dp lane
+  scrambler, seen only in the logic of u_encoder.dp_underflow: the encoder sends zeros while
+  unlocked after a dp reset, and the event logic that would carry the flag to FLAGS is held in
+  reset by the same reset, so no run shows it at the ports. The other stops a deframer staging
   entry taking a second word: islands are stored eight words at a time from a multiple of eight, so
   a second word never lands on that entry. Both were tried and no test sees them; they stay listed.
   Four runs (lane_lead, overload, underflow, mtp_counter) were added for the other four survivors
