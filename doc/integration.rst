@@ -584,14 +584,14 @@ Power and IR drop
      - value
      - source
    * - power, workload at full rate
-     - 68.3 mW (to be refreshed)
-     - runs/signoff.csv (power_mw), record 05
+     - 68.4 mW
+     - runs/signoff.csv (power_mw), record 06
    * - of which the macros
-     - 45.3 mW (to be refreshed)
-     - record 05
+     - 45.3 mW
+     - record 06
    * - static IR drop, worst rail
-     - 16.3 mV, 2.33% (to be refreshed), limit 3%
-     - record 05
+     - 16.0 mV, 2.29%, limit 3%
+     - record 06
 
 Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every
 corner come from the typical view, and the IR drop takes the macros at the specification's figures

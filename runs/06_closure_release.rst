@@ -180,6 +180,32 @@ give (the bench figure, 48.0 Gbps, is unchanged), and committed as runs/signoff.
    SIGNOFF PARTIAL rajang_pcon (not signed off): 7 passed; not applicable: record; not run: ...
 
 
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS="-j 12 --release"`` then ran from a clean checkout of commit 52d5b94
+(fb5b480 with this record and runs/signoff.csv) with an empty HOME, in 98 minutes. The layout came
+out byte-equal again, every own script passed, and the sign-off command passed every check under the
+release bars, the committed views and the record among them:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1778 s
+   PASS  bench        21 of 21 items passed, 2974 s
+   PASS  drc          3 of 3 items passed, 3232 s
+           note: 32497 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3425 s
+   PASS  rtl          7 of 7 items passed, 3486 s
+   PASS  ir           2 of 2 items passed, 3507 s
+   PASS  clocks       36 of 36 items passed, 3680 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rajang_pcon: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The static IR drop is 2.29% (16.0 mV) at the workload's 68.4 mW, the DRC ran on 72 of the die's 360
+windows, and the rtl check rests 18 of 45,324 compare points on 20,000 random cycles instead of a
+proof. Coverage is 98.8% of lines and 98.3% of branches.
+
 =============================  ==========================  ==========================
 figure (sign-off)              record 05 (ef138b4)         record 06 (fb5b480)
 =============================  ==========================  ==========================

@@ -24,6 +24,7 @@ record, run                            commit            stage        WNS (ps)  
 06_closure_release, every mode         4a91b85           GDS          +95.9 flow          0       +6.9 flow           0         -     64,517, 53.8%
 06_closure_release, release 1.0        fb5b480           GDS          +87.9 flow          0       +7.5 flow           0         3     63,502, 53.7%
 06_closure_release, record run         fb5b480           sign-off     +95.1 sign-off      0       +6.6 sign-off       0         0     63,502, 53.7%
+06_closure_release, SIGNOFF PASS       52d5b94           sign-off     +95.1 sign-off      0       +6.6 sign-off       0         0     63,502, 53.7%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first run of record 06 is the RTL of record 05 with the flow timing every mode; the router's

@@ -20,12 +20,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is the commit that adds record 06 and runs/signoff.csv to commit fb5b480, whose RTL,
-constraints, flow and views it keeps. `make signoff` from a clean checkout of fb5b480, with an empty
-HOME, rebuilt the layout to GDS and the views and passed every own
-script, and the sign-off command's record run on that build (size, placement, routing, power,
-slack, exceptions, constrained: 7 passed) wrote runs/signoff.csv (record 06 in runs/). The release
-run of the sign-off command, with every check and the record compared, is recorded in record 06.
+Release 1.0 is commit 52d5b94, signed off: `make signoff SIGNOFF_FLAGS="-j 12 --release"` from a
+clean checkout of it, with an empty HOME, rebuilt the layout to GDS and the views, passed every own
+script, and ended with SIGNOFF PASS under the release bars (30 checks passed in full, half and shift
+at SS, TT and FF, the die area goal, the committed views and the record among them; 98 minutes;
+record 06 in runs/). runs/signoff.csv comes from a record run of the sign-off command on a
+clean-checkout build of commit fb5b480, whose RTL, constraints, flow and views 52d5b94 keeps.
 The outline is frozen at the figures of RTL freeze, and the RTL changed after freeze only for the
 crossing resets and the clock mux (record 06 gives the reasons). The flow builds the routed layout, its GDS and the hand-off views in
 about 20 minutes, and the own scripts of `make signoff` take about 20 more before the sign-off
@@ -42,10 +42,10 @@ command's run. The block is one flat level, so the sign-off timing is the flat t
 | SLVT at most 32% of cells | 0.2% (148 of 63,417) | scripts/layout_targets.py | met |
 | signals on M1 to M7 | M2 to M7 used, nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
-| static IR drop at most 3% per rail | measured by the release run | sign-off ir, record 06 | see record 06 |
-| DRC with the kit's deck | measured by the release run | sign-off drc, record 06 | see record 06 |
-| testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage (CI run of commit ad4b411, same RTL and bench) | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants (same run) | met, two survivors |
+| static IR drop at most 3% per rail | 2.29% (16.0 mV), an estimate with the specification's macro power | sign-off ir, record 06 | met |
+| DRC with the kit's deck | 0 markers beyond the 32,497 of rules that stock blocks break, in 72 of 360 windows | sign-off drc, record 06 | met |
+| testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage, record 06 | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants, record 06 | met, two survivors |
 | timing models of each mode and corner within 5 ps of flat timing at every port | worst 2.94 ps (shift, SS, scan_in[6]) | make abstract_check, record 06 | met |
 | clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4987 ns, dp 0.7987 ns (narrowest over SS and FF) | make mux_sdf, record 06 | met |
 
