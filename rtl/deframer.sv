@@ -6,6 +6,7 @@
 module deframer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [63:0]  df_in_data,
   input  logic [1:0]   df_in_valid,
   input  logic         df_in_first,
@@ -247,6 +248,7 @@ module deframer (
   df_sdp_ring u_ring (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en    (scan_en),
     .head_ready  (head_ready),
     .head_data   (head_data),
     .pop         (pop),

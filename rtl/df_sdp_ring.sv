@@ -4,6 +4,7 @@
 module df_sdp_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        head_ready,
   input  logic [31:0] head_data,
   output logic        pop,
@@ -104,6 +105,7 @@ module df_sdp_ring (
     .BITS (32)
   ) u_sdp_buf (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (macro_enable),
     .we   (write_pending),
     .addr (macro_address),

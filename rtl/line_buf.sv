@@ -6,6 +6,7 @@
 module line_buf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [119:0] lb_wr_data,
   input  logic [2:0]   lb_wr_flags,
   input  logic         lb_wr_valid,
@@ -117,6 +118,7 @@ module line_buf (
 
   sram_1rw #(.WORDS(256), .BITS(128)) u_bank0 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (bank_enable[0]),
     .we   (bank_write[0]),
     .addr (bank_address[0]),
@@ -126,6 +128,7 @@ module line_buf (
 
   sram_1rw #(.WORDS(256), .BITS(128)) u_bank1 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (bank_enable[1]),
     .we   (bank_write[1]),
     .addr (bank_address[1]),
@@ -135,6 +138,7 @@ module line_buf (
 
   sram_1rw #(.WORDS(256), .BITS(128)) u_bank2 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (bank_enable[2]),
     .we   (bank_write[2]),
     .addr (bank_address[2]),
@@ -144,6 +148,7 @@ module line_buf (
 
   sram_1rw #(.WORDS(256), .BITS(128)) u_bank3 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (bank_enable[3]),
     .we   (bank_write[3]),
     .addr (bank_address[3]),

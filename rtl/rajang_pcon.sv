@@ -241,6 +241,7 @@ module rajang_pcon (
   rs_dec u_rs_dec (
     .clk               (core_root_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en(scan_en),
     .rs_in_data        (rs_in_data),
     .rs_in_valid       (rs_in_valid),
     .rs_in_first       (rs_in_first),
@@ -264,6 +265,7 @@ module rajang_pcon (
   deframer u_deframer (
     .clk            (core_root_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en(scan_en),
     .df_in_data     (df_in_data),
     .df_in_valid    (df_in_valid),
     .df_in_first    (df_in_first),
@@ -302,6 +304,7 @@ module rajang_pcon (
   line_buf u_line_buf (
     .clk        (core_root_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en(scan_en),
     .lb_wr_data (lb_wr_data),
     .lb_wr_flags(lb_wr_flags),
     .lb_wr_valid(lb_wr_valid),

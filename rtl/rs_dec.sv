@@ -12,6 +12,7 @@ module rs_dec
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] rs_in_data,
   input  logic        rs_in_valid,
   input  logic        rs_in_first,
@@ -190,6 +191,7 @@ module rs_dec
 
   sram_1rw #(.WORDS(128), .BITS(64)) u_cw_buf0 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (memory_enable_q[0]),
     .we   (memory_write_q[0]),
     .addr (memory_address_q[0]),
@@ -199,6 +201,7 @@ module rs_dec
 
   sram_1rw #(.WORDS(128), .BITS(64)) u_cw_buf1 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (memory_enable_q[1]),
     .we   (memory_write_q[1]),
     .addr (memory_address_q[1]),

@@ -42,6 +42,7 @@ module tb_deframer;
   deframer dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .df_in_data     (df_in_data),
     .df_in_valid    (df_in_valid),
     .df_in_first    (df_in_first),

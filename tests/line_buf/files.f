@@ -1,3 +1,5 @@
+rtl/clk_gate.sv
+tb/cells/kit_cells.sv
 rtl/sram_1rw.sv
 rtl/lb_prefetch_queue.sv
 rtl/line_buf.sv

@@ -17,6 +17,7 @@ module tb_line_buf;
   line_buf dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .lb_wr_data (lb_wr_data),
     .lb_wr_flags(lb_wr_flags),
     .lb_wr_valid(lb_wr_valid),

@@ -1,3 +1,5 @@
+rtl/clk_gate.sv
+tb/cells/kit_cells.sv
 rtl/gf256_pkg.sv
 rtl/sram_1rw.sv
 rtl/rs_syndrome.sv

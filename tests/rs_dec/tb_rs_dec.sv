@@ -53,6 +53,7 @@ module tb_rs_dec #(
   rs_dec #(.RS_PARALLEL(RS_PARALLEL)) u_dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .rs_in_data        (rs_in_data),
     .rs_in_valid       (rs_in_valid),
     .rs_in_first       (rs_in_first),
