@@ -8,6 +8,7 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(CLOCK_GATE_CELL)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -24,6 +25,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
+
+# Clock gates for register groups that share a load enable
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) \
+    -except $::env(CLOCK_GATE_EXCEPT)
 
 # The scan gates at the block edge drive nothing until the chains are stitched
 set_dont_touch [get_cells {u_scan_in_and_* u_scan_out_and_*}]
