@@ -143,6 +143,7 @@ module deframer (
   df_video u_video (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .c_valid         (c_valid),
     .fire            (fire),
     .c_data          (c_data),
@@ -164,6 +165,7 @@ module deframer (
   df_timing u_timing (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fire            (fire),
     .c_data          (c_data),
     .c_video_header  (c_video_header),
@@ -224,24 +226,29 @@ module deframer (
   );
 
   // staging FIFO
+  logic        push_possible;
   logic [31:0] head_data;
   logic        head_ready;
   logic        pop;
   logic        staging_full;
 
+  assign push_possible = fire && c_island_word != 2'b00;
+
   df_staging_fifo u_staging (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push_count (push_count),
-    .push_bound (push_bound),
-    .push_data0 (push_data0),
-    .push_data1 (push_data1),
-    .commit     (commit),
-    .rollback   (rollback),
-    .pop        (pop),
-    .head_data  (head_data),
-    .head_ready (head_ready),
-    .nearly_full(staging_full)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_possible(push_possible),
+    .push_count   (push_count),
+    .push_bound   (push_bound),
+    .push_data0   (push_data0),
+    .push_data1   (push_data1),
+    .commit       (commit),
+    .rollback     (rollback),
+    .pop          (pop),
+    .head_data    (head_data),
+    .head_ready   (head_ready),
+    .nearly_full  (staging_full)
   );
 
   // SDP ring

@@ -4,6 +4,8 @@
 module df_staging_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        push_possible,
   input  logic [1:0]  push_count,
   input  logic [1:0]  push_bound,
   input  logic [31:0] push_data0,
@@ -41,8 +43,18 @@ module df_staging_fifo (
     count_bound = {1'b0, count} + {5'd0, push_bound} - {6'd0, pop};
   end
 
-  // storage
-  always_ff @(posedge clk) begin
+  // Storage behind one clock gate. push_possible is 1 in every cycle with a push; it is taken
+  // straight from the walk stage's registers because push_count itself is too late for the gate.
+  logic entry_clk;
+
+  clk_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (push_possible),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push_count != 2'd0 && write_base[4:0] == 5'(e)) begin
         entry[e] <= push_data0;

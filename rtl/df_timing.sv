@@ -7,6 +7,7 @@
 module df_timing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fire,
   input  logic [63:0] c_data,
   input  logic [1:0]  c_video_header,
@@ -196,12 +197,33 @@ module df_timing (
     end
   end
 
+  // Clock gates for the capture registers. Both enables include the core reset, because the
+  // registers clear on it and must not keep an old line or frame through a reset.
+  logic last_enable;
+  logic last_clk;
+  logic meas_enable;
+  logic meas_clk;
+
+  assign last_enable = !rst_n || (t_valid && t_line_start != 2'b00);
+  assign meas_enable = !rst_n || (t_valid && t_frame_start != 2'b00);
+
+  clk_gate u_last_gate (
+    .clk        (clk),
+    .enable     (last_enable),
+    .test_enable(scan_en),
+    .gated_clk  (last_clk)
+  );
+
+  clk_gate u_meas_gate (
+    .clk        (clk),
+    .enable     (meas_enable),
+    .test_enable(scan_en),
+    .gated_clk  (meas_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_video <= 1'b0;
-      last_total <= 16'd0;
-      last_active <= 16'd0;
-      last_sync <= 16'd0;
     end else if (t_valid) begin
       if (t_line_start[1]) begin
         line_video <= 1'b0;
@@ -210,6 +232,16 @@ module df_timing (
       end else begin
         line_video <= line_video || t_video[0] || t_video[1];
       end
+    end
+  end
+
+  // last active line
+  always_ff @(posedge last_clk) begin
+    if (!rst_n) begin
+      last_total <= 16'd0;
+      last_active <= 16'd0;
+      last_sync <= 16'd0;
+    end else if (t_valid) begin
       if (ended_counts) begin
         last_total <= ended_total;
         last_active <= ended_active;
@@ -251,6 +283,14 @@ module df_timing (
   // measurement latch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      compare_pending <= 1'b0;
+    end else begin
+      compare_pending <= t_valid && frame_start && frame_complete;
+    end
+  end
+
+  always_ff @(posedge meas_clk) begin
+    if (!rst_n) begin
       meas_h_total <= 16'd0;
       meas_h_active <= 16'd0;
       meas_h_sync <= 16'd0;
@@ -258,9 +298,7 @@ module df_timing (
       meas_v_active <= 16'd0;
       meas_v_sync <= 16'd0;
       meas_valid <= 1'b0;
-      compare_pending <= 1'b0;
     end else begin
-      compare_pending <= t_valid && frame_start && frame_complete;
       if (t_valid && frame_start && frame_complete) begin
         meas_valid <= 1'b1;
         meas_v_total <= closing_total;

@@ -6,6 +6,7 @@
 module df_video (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         c_valid,
   input  logic         fire,
   input  logic [63:0]  c_data,
@@ -66,17 +67,43 @@ module df_video (
     end
   end
 
-  // unit register
-  logic [14:0][31:0] unit;
+  // Unit register, one clock gate per four words (word p on gate p / 4). A beat writes word 0 at
+  // phase0 and word 1 at most one phase later, or at phase 0 after a header, so it only touches
+  // the gate of phase0, the gate after it and gate 0. The enables open on that wider set because
+  // the exact phases are too deep for a gate's enable.
+  logic [3:0]  near_group;
+  logic [3:0]  unit_enable;
+  logic [3:0]  unit_clk;
+  logic [31:0] unit [15];
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 15; p++) begin
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      near_group[g] = phase[3:2] == 2'(g) || phase[3:2] == 2'(g + 3);
+    end
+    unit_enable = {4{fire && c_video_word != 2'b00}} & (near_group | {3'b000, c_video_header[0]});
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_unit_gate
+    clk_gate u_unit_gate (
+      .clk        (clk),
+      .enable     (unit_enable[g]),
+      .test_enable(scan_en),
+      .gated_clk  (unit_clk[g])
+    );
+  end
+
+  for (genvar p = 0; p < 15; p++) begin : g_unit
+    logic [31:0] word;
+
+    always_ff @(posedge unit_clk[p / 4]) begin
       if (fire && c_video_word[1] && phase1 == 4'(p)) begin
-        unit[p] <= c_data[63:32];
+        word <= c_data[63:32];
       end else if (fire && c_video_word[0] && phase0 == 4'(p)) begin
-        unit[p] <= c_data[31:0];
+        word <= c_data[31:0];
       end
     end
+
+    assign unit[p] = word;
   end
 
   // group completion
@@ -180,8 +207,8 @@ module df_video (
   end
 
   // output queue
-  logic [OUT_DEPTH-1:0][119:0] out_data;
-  logic [OUT_DEPTH-1:0][2:0]   out_flags;
+  logic [119:0]                out_data [OUT_DEPTH];
+  logic [2:0]                  out_flags [OUT_DEPTH];
   logic [1:0]                  out_write;
   logic [1:0]                  out_read;
   logic [2:0]                  out_count;
@@ -190,7 +217,11 @@ module df_video (
 
   logic [479:0]                unit_bits;
 
-  assign unit_bits = unit;
+  always_comb begin
+    for (int p = 0; p < 15; p++) begin
+      unit_bits[32*p +: 32] = unit[p];
+    end
+  end
 
   always_comb begin
     case (event_group)
@@ -203,15 +234,35 @@ module df_video (
 
   assign out_pop = lb_wr_valid && lb_wr_ready;
 
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      out_flags[out_write] <= {event_abort, event_flags};
-      if (event_abort) begin
-        out_data[out_write] <= 120'd0;
-      end else begin
-        out_data[out_write] <= group_data;
+  // Queue entries, one clock gate each
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    logic         entry_enable;
+    logic         entry_clk;
+    logic [119:0] data;
+    logic [2:0]   flags;
+
+    assign entry_enable = event_valid && out_write == 2'(e);
+
+    clk_gate u_out_gate (
+      .clk        (clk),
+      .enable     (entry_enable),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_enable) begin
+        flags <= {event_abort, event_flags};
+        if (event_abort) begin
+          data <= 120'd0;
+        end else begin
+          data <= group_data;
+        end
       end
     end
+
+    assign out_data[e] = data;
+    assign out_flags[e] = flags;
   end
 
   always_ff @(posedge clk) begin

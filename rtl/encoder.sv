@@ -5,6 +5,7 @@
 module encoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_scramble_enable,
 
   // DP crossing, read side
@@ -29,7 +30,6 @@ module encoder (
   logic [15:0]  mtp_low_q;
   logic [15:0]  mtp_high_q;
   logic         mtp_carry_q;
-  logic [127:0] assembly_q [4];
   logic [3:0]   assembly_sync_q;
 
   logic         draw;
@@ -83,8 +83,6 @@ module encoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_q <= 6'd0;
-      mtp_low_q <= 16'd0;
-      mtp_high_q <= 16'd0;
       mtp_carry_q <= 1'b0;
       scramble_q <= 1'b0;
       locked_q <= 1'b0;
@@ -97,14 +95,8 @@ module encoder (
         locked_q <= 1'b1;
       end
       mtp_carry_q <= draw && slot_q == 6'd63 && mtp_low_q == 16'hFFFF;
-      if (mtp_carry_q) begin
-        mtp_high_q <= mtp_high_q + 16'd1;
-      end
       if (draw) begin
         slot_q <= slot_q + 6'd1;
-        if (slot_q == 6'd63) begin
-          mtp_low_q <= mtp_low_q + 16'd1;
-        end
         if (header_slot) begin
           scramble_q <= cfg_scramble_enable;
         end
@@ -112,10 +104,48 @@ module encoder (
     end
   end
 
-  // assembly buffer, read by the gearbox four draws later
-  always_ff @(posedge clk) begin
-    if (draw) begin
-      assembly_q[slot_q[1:0]] <= scrambled;
+  // The MTP count moves once an MTP, in slot 63 and in the carry cycle after it. The gate opens on
+  // slot 63 whether or not the slot draws, so that no draw decode sits in the enable.
+  logic count_clk;
+
+  clk_gate u_count_gate (
+    .clk        (clk),
+    .enable     (!rst_n || slot_q == 6'd63 || mtp_carry_q),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      mtp_low_q <= 16'd0;
+      mtp_high_q <= 16'd0;
+    end else begin
+      if (mtp_carry_q) begin
+        mtp_high_q <= mtp_high_q + 16'd1;
+      end
+      if (draw && slot_q == 6'd63) begin
+        mtp_low_q <= mtp_low_q + 16'd1;
+      end
+    end
+  end
+
+  // Assembly buffer, read by the gearbox four draws later. Each slot entry is written once in four
+  // slots, so it has its own gate, opened by the slot number alone.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_assembly
+    logic entry_clk;
+    logic [127:0] word_q;
+
+    clk_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (!rst_n || slot_q[1:0] == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (draw && slot_q[1:0] == 2'(entry)) begin
+        word_q <= scrambled;
+      end
     end
   end
 
@@ -131,7 +161,8 @@ module encoder (
     end
   end
 
-  assign block = {assembly_q[3], assembly_q[2], assembly_q[1], assembly_q[0]};
+  assign block = {g_assembly[3].word_q, g_assembly[2].word_q,
+                  g_assembly[1].word_q, g_assembly[0].word_q};
   // The upper half of the MTP count takes the carry a cycle late, and the output adds it back in.
   assign mtp_count = {mtp_high_q + {15'd0, mtp_carry_q}, mtp_low_q};
 

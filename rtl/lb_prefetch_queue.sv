@@ -3,6 +3,7 @@
 module lb_prefetch_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [122:0] push_word,
   input  logic         pop,
@@ -12,7 +13,7 @@ module lb_prefetch_queue (
 
   localparam int BACK_DEPTH = 3;
 
-  logic [BACK_DEPTH-1:0][122:0] back_word;
+  logic [122:0]                 back_word [BACK_DEPTH];
   logic [1:0]                   back_read;
   logic [1:0]                   back_write;
   logic [1:0]                   back_count;
@@ -49,10 +50,30 @@ module lb_prefetch_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (back_put) begin
-      back_word[back_write] <= push_word;
+  // Back entries, one clock gate each, opened by any push at the write pointer. back_put itself
+  // depends on the packer's pop, which arrives too late for a gate; the head is not gated for
+  // the same reason.
+  for (genvar e = 0; e < BACK_DEPTH; e++) begin : g_back
+    logic         entry_enable;
+    logic         entry_clk;
+    logic [122:0] word;
+
+    assign entry_enable = push && back_write == 2'(e);
+
+    clk_gate u_back_gate (
+      .clk        (clk),
+      .enable     (entry_enable),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (back_put && back_write == 2'(e)) begin
+        word <= push_word;
+      end
     end
+
+    assign back_word[e] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -40,9 +40,9 @@ module line_buf (
   assign pop = pq_pop && pq_valid;
 
   // write queue
-  logic [1:0]        write_count;
-  logic [1:0][122:0] write_word;
-  logic [1:0][9:0]   write_address;
+  logic [1:0]   write_count;
+  logic [122:0] write_word [2];
+  logic [9:0]   write_address [2];
 
   // bank access
   logic [1:0] read_bank;
@@ -59,19 +59,53 @@ module line_buf (
     kept = write_count - writes;
   end
 
-  always_ff @(posedge clk) begin
+  // Write queue entries, one clock gate each. Entry 0 can load in any cycle with an accepted
+  // word or a full queue (the shift from entry 1), entry 1 only with an accepted word.
+  logic         first_enable;
+  logic         first_clk;
+  logic         second_clk;
+  logic [122:0] first_word;
+  logic [9:0]   first_address;
+  logic [122:0] second_word;
+  logic [9:0]   second_address;
+
+  assign first_enable = accept || write_count == 2'd2;
+
+  clk_gate u_write_first_gate (
+    .clk        (clk),
+    .enable     (first_enable),
+    .test_enable(scan_en),
+    .gated_clk  (first_clk)
+  );
+
+  clk_gate u_write_second_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (writes == 2'd1 && write_count == 2'd2) begin
-      write_word[0] <= write_word[1];
-      write_address[0] <= write_address[1];
+      first_word <= second_word;
+      first_address <= second_address;
     end else if (accept && kept == 2'd0) begin
-      write_word[0] <= {lb_wr_flags, lb_wr_data};
-      write_address[0] <= accept_pointer;
-    end
-    if (accept && kept == 2'd1) begin
-      write_word[1] <= {lb_wr_flags, lb_wr_data};
-      write_address[1] <= accept_pointer;
+      first_word <= {lb_wr_flags, lb_wr_data};
+      first_address <= accept_pointer;
     end
   end
+
+  always_ff @(posedge second_clk) begin
+    if (accept && kept == 2'd1) begin
+      second_word <= {lb_wr_flags, lb_wr_data};
+      second_address <= accept_pointer;
+    end
+  end
+
+  assign write_word[0] = first_word;
+  assign write_word[1] = second_word;
+  assign write_address[0] = first_address;
+  assign write_address[1] = second_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,6 +212,7 @@ module line_buf (
   lb_prefetch_queue u_prefetch (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (return_valid),
     .push_word (return_word),
     .pop       (pop),

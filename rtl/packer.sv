@@ -5,6 +5,7 @@
 module packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // prefetch queue of the line buffer
   input  logic [119:0] pq_data,
@@ -72,6 +73,7 @@ module packer (
   logic [255:0] sdp_words;
   logic         sdp_busy;
   logic         sdp_take;
+  logic         repacking;
 
   // Stream state. Only the pacer sees dp_blocked at once; the unit builders follow a cycle later,
   // and the pacer's queue drops whatever they push in that cycle.
@@ -90,6 +92,7 @@ module packer (
   pk_alloc u_alloc (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .alloc_load         (alloc_load),
     .alloc_start        (alloc_start),
     .alloc_end          (alloc_end),
@@ -126,6 +129,7 @@ module packer (
   pk_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .running       (running_q),
     .blocked       (blocked_q),
     .room          (room),
@@ -141,6 +145,7 @@ module packer (
     .meas_v_total  (meas_v_total),
     .meas_v_active (meas_v_active),
     .meas_v_sync   (meas_v_sync),
+    .repacking     (repacking),
     .feed          (feed),
     .group         (group),
     .flush         (flush),
@@ -159,7 +164,9 @@ module packer (
   pk_repacker u_repacker (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (blocked_q),
+    .active     (repacking),
     .feed       (feed),
     .group      (group),
     .flush      (flush),
@@ -171,6 +178,7 @@ module packer (
   pk_sdp_reader u_sdp_reader (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .running     (running_q),
     .blocked     (blocked_q),
     .busy        (sdp_busy),

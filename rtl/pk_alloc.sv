@@ -4,6 +4,7 @@
 module pk_alloc (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       alloc_load,
   input  logic [5:0] alloc_start,
   input  logic [5:0] alloc_end,
@@ -109,28 +110,44 @@ module pk_alloc (
     end
   end
 
-  // pending copy
+  // Pending copy. The values change only on a load or a core reset, so the gate opens for exactly
+  // those; a cfg reset arrives here as a load of the defaults.
+  logic pending_clk;
+
+  clk_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (!rst_n || alloc_load),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
-      pending_now_q <= 1'b0;
-      pending_start_q <= 6'd0;
-      pending_end_q <= 6'd0;
-      pending_x_q <= 6'd0;
-      pending_y_q <= 8'd0;
       load_seen_q <= 1'b0;
     end else begin
       load_seen_q <= alloc_load;
       if (alloc_load) begin
         pending_valid_q <= 1'b1;
-        pending_now_q <= alloc_now;
-        pending_start_q <= alloc_start;
-        pending_end_q <= alloc_end;
-        pending_x_q <= alloc_x;
-        pending_y_q <= alloc_y;
       end else if (mtp_start && upcoming_from_pending_q && !load_seen_q) begin
         pending_valid_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      pending_now_q <= 1'b0;
+      pending_start_q <= 6'd0;
+      pending_end_q <= 6'd0;
+      pending_x_q <= 6'd0;
+      pending_y_q <= 8'd0;
+    end else if (alloc_load) begin
+      pending_now_q <= alloc_now;
+      pending_start_q <= alloc_start;
+      pending_end_q <= alloc_end;
+      pending_x_q <= alloc_x;
+      pending_y_q <= alloc_y;
     end
   end
 

@@ -5,7 +5,9 @@
 module pk_repacker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
+  input  logic         active,
   input  logic         feed,
   input  logic [119:0] group,
   input  logic         flush,
@@ -33,8 +35,19 @@ module pk_repacker (
     end
   end
 
+  // Feed and flush come only in the sequencer's pixel and flush states (active), and are too late
+  // for a gate enable themselves.
+  logic data_clk;
+
+  clk_gate u_data_gate (
+    .clk        (clk),
+    .enable     (!rst_n || active),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
   // the residual needs no reset, because it is only read while fill is not zero
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (feed) begin
       if (fill_q == 4'd0) begin
         residual_q <= group;
@@ -53,7 +66,7 @@ module pk_repacker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (flush) begin
       word <= {8'd0, residual_q};
     end else if (feed) begin

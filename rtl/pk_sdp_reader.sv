@@ -5,6 +5,7 @@
 module pk_sdp_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         running,
   input  logic         blocked,
   input  logic         busy,
@@ -104,7 +105,16 @@ module pk_sdp_reader (
   end
 
   // packet words
-  always_ff @(posedge clk) begin
+  logic words_clk;
+
+  clk_gate u_words_gate (
+    .clk        (clk),
+    .enable     (!rst_n || (fetching_q && sdp_rd_valid)),
+    .test_enable(scan_en),
+    .gated_clk  (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
     if (fetching_q && sdp_rd_valid) begin
       word_q[fill_buffer_q][word_index_q] <= sdp_rd_data;
     end

@@ -8,6 +8,7 @@
 module pk_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         running,
   input  logic         blocked,
   input  logic         room,
@@ -23,6 +24,7 @@ module pk_sequencer (
   input  logic [15:0]  meas_v_total,
   input  logic [15:0]  meas_v_active,
   input  logic [15:0]  meas_v_sync,
+  output logic         repacking,
   output logic         feed,
   output logic [119:0] group,
   output logic         flush,
@@ -117,6 +119,7 @@ module pk_sequencer (
   assign feed = take_pop || feed_zero;
   assign group = take_pop ? pq_data : 120'd0;
   assign flush = (state_q == FLUSH) && space && !blocked;
+  assign repacking = pixel_state || (state_q == FLUSH);
 
   // The group count and the line count take in their events a cycle late, so that no carry chain
   // waits for the late feed or line start. The comparison and the index allow for the event not
@@ -226,24 +229,41 @@ module pk_sequencer (
     end
   end
 
+  // Line header, held for the whole line. A line starts only from BETWEEN, and the reset term keeps
+  // a one-cycle core reset from being lost while the state is elsewhere.
+  logic header_clk;
+
+  clk_gate u_header_gate (
+    .clk        (clk),
+    .enable     (!rst_n || state_q == BETWEEN),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
+      line_frame_q <= 1'b0;
+      line_index_q <= 16'd0;
+      group_total_q <= 14'd0;
+      group_last_q <= 14'd0;
+    end else if (start_line) begin
+      line_frame_q <= head_frame_start;
+      line_index_q <= this_index;
+      group_total_q <= cfg_h_active[15:2];
+      group_last_q <= cfg_h_active[15:2] - 14'd1;
+    end
+  end
+
   // line in progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_q <= 1'b0;
       first_taken_q <= 1'b0;
-      line_frame_q <= 1'b0;
-      line_index_q <= 16'd0;
-      group_total_q <= 14'd0;
-      group_last_q <= 14'd0;
       group_count_q <= 14'd0;
       fed_q <= 1'b0;
     end else if (start_line) begin
       cut_q <= 1'b0;
       first_taken_q <= 1'b0;
-      line_frame_q <= head_frame_start;
-      line_index_q <= this_index;
-      group_total_q <= cfg_h_active[15:2];
-      group_last_q <= cfg_h_active[15:2] - 14'd1;
       group_count_q <= 14'd0;
       fed_q <= 1'b0;
     end else begin

@@ -318,6 +318,7 @@ module rajang_pcon (
   packer u_packer (
     .clk              (core_root_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en(scan_en),
     .pq_data          (pq_data),
     .pq_flags         (pq_flags),
     .pq_valid         (pq_valid),
@@ -377,6 +378,7 @@ module rajang_pcon (
   encoder u_encoder (
     .clk                (dp_root_clk),
     .rst_n              (dp_rst_sync_n),
+    .scan_en(scan_en),
     .cfg_scramble_enable(scramble_enable),
     .rd_data            (dp_rd_data),
     .rd_tag             (dp_rd_tag),
@@ -404,6 +406,7 @@ module rajang_pcon (
     .core_link_dest_rst_n(core_link_dest_rst_n),
     .dp_link_cfg_rst_n   (dp_link_cfg_rst_n),
     .dp_link_dest_rst_n  (dp_link_dest_rst_n),
+    .scan_en             (scan_en),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),

@@ -10,6 +10,7 @@ module reg_cfg_xfer #(
 ) (
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
+  input  logic             scan_en,
   input  logic             cfg_link_rst_n,
   input  logic             cfg_blocked,
   input  logic             cfg_start,
@@ -73,9 +74,38 @@ module reg_cfg_xfer #(
     end
   end
 
+  // Clock gates for a wide channel's snapshot and applied value. The applied value's gate also
+  // opens on the destination reset, which sets it to RESET_VALUE. A one-bit channel runs on the
+  // plain clocks.
+  logic snapshot_clk;
+  logic data_clk;
+
+  if (WIDTH >= 16) begin : g_gate
+    logic data_enable;
+
+    assign data_enable = !dest_rst_n || take;
+
+    clk_gate u_snapshot_gate (
+      .clk        (cfg_clk),
+      .enable     (cfg_start),
+      .test_enable(scan_en),
+      .gated_clk  (snapshot_clk)
+    );
+
+    clk_gate u_data_gate (
+      .clk        (dest_clk),
+      .enable     (data_enable),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+  end else begin : g_plain
+    assign snapshot_clk = cfg_clk;
+    assign data_clk = dest_clk;
+  end
+
   // The snapshot has no reset: a reset must never change it under a destination
   // that may still be taking it.
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (cfg_start) begin
       snapshot_q <= cfg_data;
     end
@@ -114,9 +144,15 @@ module reg_cfg_xfer #(
   always_ff @(posedge dest_clk) begin
     if (!dest_rst_n) begin
       load_q <= 1'b0;
-      data_q <= RESET_VALUE;
     end else begin
       load_q <= take;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (!dest_rst_n) begin
+      data_q <= RESET_VALUE;
+    end else begin
       if (take) begin
         data_q <= snapshot_q;
       end

@@ -11,6 +11,7 @@ module reg_snapshot #(
   input  logic [WIDTH-1:0] dest_value,
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
+  input  logic             scan_en,
   input  logic             cfg_link_rst_n,
   output logic [WIDTH-1:0] cfg_copy
 );
@@ -46,7 +47,20 @@ module reg_snapshot #(
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
+  // Copy gate, also open on the cfg reset that clears the copy
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = !cfg_rst_n || (req_q && ack_sync);
+
+  clk_gate u_copy_gate (
+    .clk        (cfg_clk),
+    .enable     (copy_enable),
+    .test_enable(scan_en),
+    .gated_clk  (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!cfg_rst_n) begin
       copy_q <= '0;
     end else if (req_q && ack_sync) begin
@@ -75,8 +89,20 @@ module reg_snapshot #(
   end
 
   // The hold register has no reset, so a destination reset never changes it while the
-  // register side may be copying it.
-  always_ff @(posedge dest_clk) begin
+  // register side may be copying it. Its gate opens only on the freeze.
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = req_sync && !ack_q;
+
+  clk_gate u_hold_gate (
+    .clk        (dest_clk),
+    .enable     (hold_enable),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (req_sync && !ack_q) begin
       hold_q <= dest_value;
     end

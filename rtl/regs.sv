@@ -20,6 +20,7 @@ module regs (
   input  logic        core_link_dest_rst_n,
   input  logic        dp_link_cfg_rst_n,
   input  logic        dp_link_dest_rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -364,8 +365,29 @@ module regs (
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      control_q <= CONTROL_RESET;
       flags_q <= '0;
+    end else begin
+      flags_q <= flags_next;
+    end
+  end
+
+  // Configuration bank. The gate opens on any write request, and on the cfg reset, because
+  // every register of the bank returns to its reset value there.
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = !cfg_rst_n || (accept && reg_write);
+
+  clk_gate u_config_gate (
+    .clk        (cfg_clk),
+    .enable     (config_enable),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!cfg_rst_n) begin
+      control_q <= CONTROL_RESET;
       irq_enable_q <= '0;
       range_start_q <= '0;
       range_end_q <= '0;
@@ -379,7 +401,6 @@ module regs (
       v_sync_q <= '0;
     end else begin
       control_q <= control_next;
-      flags_q <= flags_next;
       h_active_q <= h_active_next;
       h_total_q <= h_total_next;
       h_sync_q <= h_sync_next;
@@ -464,6 +485,7 @@ module regs (
   ) u_frl_xfer (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .cfg_link_rst_n (frl_link_cfg_rst_n),
     .cfg_blocked    (frl_cfg_blocked),
     .cfg_start      (frl_start),
@@ -486,6 +508,7 @@ module regs (
   ) u_core_xfer (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .cfg_link_rst_n (core_link_cfg_rst_n),
     .cfg_blocked    (core_cfg_blocked),
     .cfg_start      (core_start),
@@ -516,6 +539,7 @@ module regs (
   ) u_dp_xfer (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .cfg_link_rst_n (dp_link_cfg_rst_n),
     .cfg_blocked    (dp_cfg_blocked),
     .cfg_start      (dp_start),
@@ -554,24 +578,43 @@ module regs (
       alloc_reload_q <= 1'b1;
       alloc_trigger_q <= 1'b0;
       status_applied_q <= 1'b0;
+    end else begin
+      alloc_reload_q <= (alloc_reload_q & ~alloc_start_now) | core_cfg_blocked;
+      alloc_trigger_q <= (alloc_trigger_q & ~alloc_start_boundary) | trigger_write
+                         | (alloc_abort & ~alloc_snapshot[0]);
+      if (trigger_write) begin
+        status_applied_q <= 1'b0;
+      end else if (alloc_boundary_done && !alloc_trigger_q) begin
+        status_applied_q <= 1'b1;
+      end
+    end
+  end
+
+  // Applied copy, gated by the channel's done and the cfg reset
+  logic applied_enable;
+  logic applied_clk;
+
+  assign applied_enable = !cfg_rst_n || alloc_done;
+
+  clk_gate u_applied_gate (
+    .clk        (cfg_clk),
+    .enable     (applied_enable),
+    .test_enable(scan_en),
+    .gated_clk  (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
+    if (!cfg_rst_n) begin
       applied_start_q <= '0;
       applied_end_q <= '0;
       applied_y_q <= '0;
       applied_x_q <= '0;
     end else begin
-      alloc_reload_q <= (alloc_reload_q & ~alloc_start_now) | core_cfg_blocked;
-      alloc_trigger_q <= (alloc_trigger_q & ~alloc_start_boundary) | trigger_write
-                         | (alloc_abort & ~alloc_snapshot[0]);
       if (alloc_done) begin
         applied_start_q <= alloc_snapshot[6:1];
         applied_end_q <= alloc_snapshot[12:7];
         applied_y_q <= alloc_snapshot[20:13];
         applied_x_q <= alloc_snapshot[26:21];
-      end
-      if (trigger_write) begin
-        status_applied_q <= 1'b0;
-      end else if (alloc_boundary_done && !alloc_trigger_q) begin
-        status_applied_q <= 1'b1;
       end
     end
   end
@@ -582,6 +625,7 @@ module regs (
   ) u_alloc_xfer (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .cfg_link_rst_n (core_link_cfg_rst_n),
     .cfg_blocked    (core_cfg_blocked),
     .cfg_start      (alloc_start_now | alloc_start_boundary),
@@ -636,8 +680,31 @@ module regs (
     .cfg_event      (dp_events)
   );
 
-  // Counters, each from its own domain's reset
-  always_ff @(posedge frl_clk) begin
+  // Counters, each from its own domain's reset and each behind a clock gate that also opens
+  // on that reset
+  logic char_error_enable;
+  logic char_error_clk;
+  logic rs_count_enable;
+  logic rs_count_clk;
+
+  assign char_error_enable = !frl_rst_n || char_errors != 4'd0;
+  assign rs_count_enable = !core_rst_n || rs_block_done || rs_superblock_done;
+
+  clk_gate u_char_error_gate (
+    .clk        (frl_clk),
+    .enable     (char_error_enable),
+    .test_enable(scan_en),
+    .gated_clk  (char_error_clk)
+  );
+
+  clk_gate u_rs_count_gate (
+    .clk        (core_clk),
+    .enable     (rs_count_enable),
+    .test_enable(scan_en),
+    .gated_clk  (rs_count_clk)
+  );
+
+  always_ff @(posedge char_error_clk) begin
     if (!frl_rst_n) begin
       frl_char_errors_q <= '0;
     end else begin
@@ -645,7 +712,7 @@ module regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rs_count_clk) begin
     if (!core_rst_n) begin
       rs_blocks_q <= '0;
       rs_corrected_q <= '0;
@@ -668,6 +735,7 @@ module regs (
     .dest_value     (frl_char_errors_q),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .cfg_link_rst_n (frl_link_cfg_rst_n),
     .cfg_copy       (frl_copy)
   );
@@ -679,6 +747,7 @@ module regs (
                    rs_superblocks_q, rs_corrected_q, rs_blocks_q}),
     .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_rst_n),
+    .scan_en       (scan_en),
     .cfg_link_rst_n(core_link_cfg_rst_n),
     .cfg_copy      (core_copy)
   );
@@ -689,6 +758,7 @@ module regs (
     .dest_value     (mtp_count),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
     .cfg_link_rst_n (dp_link_cfg_rst_n),
     .cfg_copy       (dp_copy)
   );

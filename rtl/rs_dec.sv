@@ -149,7 +149,17 @@ module rs_dec
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every beat written is an accepted one, so the gate opens on accept, one level from registers.
+  logic beat_clk;
+
+  clk_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (!rst_n || accept),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (write_beat) begin
       beat_first_q <= starting;
       beat_last_q <= complete;
@@ -220,6 +230,7 @@ module rs_dec
   rs_syndrome u_syndrome (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid_q),
     .beat_first    (beat_first_q),
     .beat_last     (beat_last_q),
@@ -341,6 +352,8 @@ module rs_dec
   rs_solver u_solver (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_pending  (hold_valid),
     .in_valid    (hold_pop),
     .in_index    (hold_index),
     .in_syndromes(hold_syndromes),
@@ -360,6 +373,7 @@ module rs_dec
   rs_search #(.PARALLEL(RS_PARALLEL)) u_search (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .load_valid       (solver_valid),
     .load_index       (solver_index),
     .load_sigma0      (solver_sigma0),
@@ -373,6 +387,7 @@ module rs_dec
     .load_trace       (solver_trace),
     .block_correctable(block_correctable),
     .block_errors     (block_errors),
+    .checking         (slot_state_q == SLOT_CHECK),
     .start            (slot_start),
     .busy             (search_busy),
     .searched_symbols (searched_symbols),
@@ -384,6 +399,7 @@ module rs_dec
   rs_readout u_readout (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (slot_start),
     .start_macro     (slot_macro_q),
     .start_resync    (slot_resync_q || bad_pending_q),

@@ -10,6 +10,7 @@ module rs_readout
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        start_macro,
   input  logic        start_resync,
@@ -90,7 +91,17 @@ module rs_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Words in flight and the macro output register, clocked while the read-out runs
+  logic read_clk;
+
+  clk_gate u_read_gate (
+    .clk        (clk),
+    .enable     (!rst_n || busy),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     flight_word_q[0] <= word_q;
     flight_word_q[1] <= flight_word_q[0];
     flight_word_q[2] <= flight_word_q[1];
@@ -99,7 +110,7 @@ module rs_readout
   // Macro output register
   logic [63:0] read_data_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (flight_valid_q[1]) begin
       read_data_q <= macro_q ? read_data1 : read_data0;
     end
@@ -158,6 +169,16 @@ module rs_readout
     end
   end
 
+  // A pop needs a queued word, so the count stands in for pop, which waits on df_in_ready.
+  logic queue_clk;
+
+  clk_gate u_queue_gate (
+    .clk        (clk),
+    .enable     (!rst_n || push || queue_count_q != 3'd0),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clk)
+  );
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     queue_entry_t behind;
 
@@ -167,7 +188,7 @@ module rs_readout
       assign behind = queue_q[i];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (push && push_slot == 3'(i)) begin
         queue_q[i] <= push_entry;
       end else if (pop) begin

@@ -12,6 +12,7 @@ module rs_search
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            load_valid,
   input  logic [1:0]      load_index,
   input  gf_t             load_sigma0,
@@ -25,6 +26,7 @@ module rs_search
   input  logic            load_trace,
   output logic            block_correctable,
   output logic [3:0]      block_errors,
+  input  logic            checking,
   input  logic            start,
   output logic            busy,
   output logic [10:0]     searched_symbols,
@@ -73,9 +75,39 @@ module rs_search
   logic active_q;
   logic [1:0] phase_q;
   logic [10:0] window_start_q;
+  logic found_window_q;
   logic last_window;
 
   assign last_window = window_start_q + 11'(PARALLEL) >= 11'(BLOCK_SYMBOLS);
+
+  // Gated clocks. start comes only in the decode slot's check cycle (checking), so the enables take
+  // that register decode instead of start, which waits on the correctable decision.
+  logic search_clk;
+  logic found_clk;
+  logic table_clk;
+
+  clk_gate u_search_gate (
+    .clk        (clk),
+    .enable     (!rst_n || checking || load_valid || active_q),
+    .test_enable(scan_en),
+    .gated_clk  (search_clk)
+  );
+
+  clk_gate u_found_gate (
+    .clk        (clk),
+    .enable     (!rst_n || active_q),
+    .test_enable(scan_en),
+    .gated_clk  (found_clk)
+  );
+
+  // The table's valid bits and the searched count reset with the domain, so the reset is part of
+  // this enable.
+  clk_gate u_table_gate (
+    .clk        (clk),
+    .enable     (!rst_n || checking || found_window_q),
+    .test_enable(scan_en),
+    .gated_clk  (table_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,7 +119,7 @@ module rs_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (start) begin
       phase_q <= 2'd0;
       window_start_q <= 11'd0;
@@ -145,7 +177,7 @@ module rs_search
   end
 
   // Load from the solver, then step once per window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     for (int c = 0; c < 4; c++) begin
       if (load_valid && load_index == 2'(c)) begin
         sigma0_q[c] <= load_sigma0;
@@ -170,7 +202,7 @@ module rs_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     for (int c = 0; c < 4; c++) begin
       if (load_valid && load_index == 2'(c)) begin
         zero_q[c] <= load_zero;
@@ -182,7 +214,6 @@ module rs_search
   end
 
   // Evaluation results
-  logic found_window_q;
   logic [10:0] found_end_q;
   logic [EVALUATORS-1:0] found_hit_q [4];
   gf_t found_value_q [4][EVALUATORS];
@@ -196,7 +227,7 @@ module rs_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge found_clk) begin
     found_end_q <= window_start_q + 11'(PARALLEL);
     found_hit_q <= hit;
     found_value_q <= error_value;
@@ -228,7 +259,7 @@ module rs_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     for (int c = 0; c < 4; c++) begin
       if (!rst_n || start) begin
         table_valid_q[c] <= 2'b00;
@@ -238,7 +269,7 @@ module rs_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int d = 0; d < EVALUATORS; d++) begin
         for (int e = 0; e < 2; e++) begin
@@ -251,7 +282,7 @@ module rs_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!rst_n || start) begin
       searched_symbols <= 11'd0;
     end else if (found_window_q) begin

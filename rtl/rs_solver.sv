@@ -11,6 +11,8 @@ module rs_solver
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        in_pending,
   input  logic        in_valid,
   input  logic [1:0]  in_index,
   input  logic [31:0] in_syndromes,
@@ -54,6 +56,23 @@ module rs_solver
     end
   end
 
+  // Stage clocks. A stage's registers are read only with its valid bit, so each stage is clocked
+  // only in the cycle that moves a codeword in. Stage 1 opens while the hold bank has syndromes
+  // (in_pending), which covers in_valid and is a register compare rather than the pop decode.
+  logic [4:0] stage_enable;
+  logic [4:0] stage_clk;
+
+  assign stage_enable = {valid_q[3:0], in_pending} | {5{!rst_n}};
+
+  for (genvar stage = 0; stage < 5; stage++) begin : g_stage_gate
+    clk_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (stage_enable[stage]),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk[stage])
+    );
+  end
+
   // Stage 1: determinant and numerators
   gf_t s0;
   gf_t s1;
@@ -73,7 +92,7 @@ module rs_solver
   assign s2 = in_syndromes[23:16];
   assign s3 = in_syndromes[31:24];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     det_q <= gf_apply(s1, SQUARE) ^ gf_mul(s0, s2);
     num1_q <= gf_mul(s0, s3) ^ gf_mul(s1, s2);
     num2_q <= gf_mul(s1, s3) ^ gf_apply(s2, SQUARE);
@@ -102,7 +121,7 @@ module rs_solver
   assign num1_zero = num1_q == 8'h00;
   assign num2_zero = num2_q == 8'h00;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     b_sigma0_q <= det_zero ? a_s0_q : det_q;
     b_sigma1_q <= det_zero ? a_s1_q : num1_q;
     b_sigma2_q <= det_zero ? 8'h00 : num2_q;
@@ -130,7 +149,7 @@ module rs_solver
   logic c_one_q;
   logic c_two_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     c_power6_q <= gf_mul(gf_apply(b_sigma1_q, SQUARE), gf_apply(b_sigma1_q, POWER4));
     c_power24_q <= gf_mul(gf_apply(b_sigma1_q, POWER8), gf_apply(b_sigma1_q, POWER16));
     c_power96_q <= gf_mul(gf_apply(b_sigma1_q, POWER32), gf_apply(b_sigma1_q, POWER64));
@@ -161,7 +180,7 @@ module rs_solver
   logic d_one_q;
   logic d_two_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     d_power30_q <= gf_mul(c_power6_q, c_power24_q);
     d_power224_q <= gf_mul(c_power96_q, c_power128_q);
     d_scale_q <= c_scale_q;
@@ -193,7 +212,7 @@ module rs_solver
 
   assign inverse = gf_mul(d_power30_q, d_power224_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     e_inverse_q <= inverse;
     e_inverse_square_q <= gf_apply(inverse, SQUARE);
     e_scale_q <= d_scale_q;

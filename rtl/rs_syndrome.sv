@@ -9,6 +9,7 @@ module rs_syndrome
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,
   input  logic        beat_first,
   input  logic        beat_last,
@@ -56,7 +57,17 @@ module rs_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Running sums, clocked only while a block streams in
+  logic sum_clk;
+
+  clk_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (!rst_n || beat_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (beat_valid) begin
       sum_q <= sum_next;
     end
@@ -73,7 +84,18 @@ module rs_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The hold bank pops only while it is not empty, so the count stands in for hold_pop, which is
+  // decoded from the slot state in the parent.
+  logic hold_clk;
+
+  clk_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (!rst_n || (beat_valid && beat_last) || hold_count_q != 3'd0),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (beat_valid && beat_last) begin
       for (int c = 0; c < 4; c++) begin
         hold_q[c] <= {sum_next[c][3], sum_next[c][2], sum_next[c][1], sum_next[c][0]};

@@ -947,6 +947,28 @@ module tb_deframer;
     run_phase("after flush");
     expect_small_timing("after flush");
 
+    // Core reset with the input idle: the measured timing and the last active line, which sit
+    // behind clock gates, return to 0
+    if (dut.u_timing.last_total == 16'd0 || dut.u_timing.last_active == 16'd0) begin
+      fail("last active line not measured before the reset");
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (meas_h_total != 16'd0 || meas_h_active != 16'd0 || meas_h_sync != 16'd0
+        || meas_v_total != 16'd0 || meas_v_active != 16'd0 || meas_v_sync != 16'd0 || meas_valid
+        || timing_match) begin
+      fail($sformatf("measured timing after a core reset: %0d %0d %0d %0d %0d %0d valid %0b match %0b",
+                     meas_h_total, meas_h_active, meas_h_sync, meas_v_total, meas_v_active,
+                     meas_v_sync, meas_valid, timing_match));
+    end
+    if (dut.u_timing.last_total != 16'd0 || dut.u_timing.last_active != 16'd0
+        || dut.u_timing.last_sync != 16'd0) begin
+      fail("last active line kept through a core reset");
+    end
+
     $display("checked %0d line-buffer writes, %0d SDP words, %0d parse errors, %0d overflows, %0d mismatches",
              lb_words, sdp_words, parse_errors, overflows, mismatches);
     if (errors == 0) begin

@@ -22,6 +22,7 @@ module tb_encoder;
   encoder dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .cfg_scramble_enable(cfg_scramble_enable),
     .rd_data            (rd_data),
     .rd_tag             (rd_tag),
@@ -409,6 +410,25 @@ module tb_encoder;
     producer_on = 1'b1;
     repeat (200) @(posedge clk);
     steady_window(2000, "steady, unscrambled");
+    if (mtp_count < 32'(rx_mtps) || mtp_count > 32'(rx_mtps + 1)) begin
+      fail($sformatf("mtp_count %0d, receiver counted %0d", mtp_count, rx_mtps));
+    end
+
+    // A one-cycle reset away from slot 63 must still clear the MTP count, whose clock is gated
+    // outside slot 63 and the carry cycle.
+    do begin
+      @(posedge clk);
+    end while (dut.slot_q != 6'd20);
+    if (mtp_count == 32'd0) begin
+      fail("mtp_count is zero before the one-cycle reset");
+    end
+    apply_reset(1, 1'b1);
+    if (mtp_count !== 32'd0) begin
+      fail($sformatf("mtp_count %0d after a one-cycle reset", mtp_count));
+    end
+    producer_on = 1'b1;
+    repeat (200) @(posedge clk);
+    steady_window(2000, "steady after a one-cycle reset");
     if (mtp_count < 32'(rx_mtps) || mtp_count > 32'(rx_mtps + 1)) begin
       fail($sformatf("mtp_count %0d, receiver counted %0d", mtp_count, rx_mtps));
     end

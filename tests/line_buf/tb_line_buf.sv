@@ -235,6 +235,7 @@ module tb_line_buf;
 
   int latency;
   int first_collisions;
+  int words_before_reset;
 
   initial begin
     errors = 0;
@@ -303,8 +304,46 @@ module tb_line_buf;
       drain();
     end
 
+    // Core reset with a full prefetch queue and words left in the banks, writes and pops idle: the
+    // queue comes back empty and only words written after the reset come out
     drain();
-    $display("total: %0d words checked, %0d collisions", popped_count, collisions);
+    write_rate = 100;
+    pop_rate = 0;
+    run_cycles(40);
+    write_rate = 0;
+    run_cycles(10);
+    if (!pq_valid || dut.u_prefetch.back_count != 2'd3 || dut.unread == 11'd0) begin
+      fail("prefetch queue not full before the core reset");
+    end
+    words_before_reset = popped_count;
+    @(negedge clk);
+    rst_n = 1'b0;
+    run_cycles(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    accepted.delete();
+    accepted_count = 0;
+    popped_count = 0;
+    read_count = 0;
+    foreach (shadow_written[address]) begin
+      shadow_written[address] = 1'b0;
+    end
+    next_word = make_word(0);
+    run_cycles(4);
+    if (pq_valid) begin
+      fail("prefetch head valid after a core reset");
+    end
+    write_rate = 60;
+    pop_rate = 50;
+    run_cycles(300);
+    drain();
+    $display("core reset: %0d words before, %0d words after", words_before_reset, popped_count);
+    if (popped_count == 0) begin
+      fail("no words after the core reset");
+    end
+
+    drain();
+    $display("total: %0d words checked, %0d collisions", words_before_reset + popped_count, collisions);
     if (popped_count != accepted_count) begin
       fail("words lost");
     end

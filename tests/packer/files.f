@@ -1,3 +1,5 @@
+rtl/clk_gate.sv
+tb/cells/kit_cells.sv
 rtl/pk_alloc.sv
 rtl/pk_pacer.sv
 rtl/pk_repacker.sv

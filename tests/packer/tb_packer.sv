@@ -49,6 +49,7 @@ module tb_packer;
   packer dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .pq_data          (pq_data),
     .pq_flags         (pq_flags),
     .pq_valid         (pq_valid),
@@ -1097,6 +1098,26 @@ module tb_packer;
       cfg_stream_enable <= 1'b1;
     end
     steady(3000, "after short stops");
+
+    // A one-cycle core reset in the middle of a line's pixels, with no allocation load, must clear
+    // the line header and the pending allocation, whose clocks are gated outside BETWEEN and loads.
+    while (dut.u_sequencer.state_q != 3'd3) begin
+      @(posedge clk);
+    end
+    if (dut.u_sequencer.group_total_q == 14'd0 || dut.u_alloc.pending_x_q == 6'd0) begin
+      fail("line header or pending allocation already zero before the one-cycle reset");
+    end
+    apply_reset(1);
+    if (dut.u_sequencer.group_total_q !== 14'd0 || dut.u_sequencer.group_last_q !== 14'd0
+        || dut.u_sequencer.line_index_q !== 16'd0 || dut.u_sequencer.line_frame_q !== 1'b0) begin
+      fail("line header not cleared by a one-cycle core reset");
+    end
+    if ({dut.u_alloc.pending_now_q, dut.u_alloc.pending_start_q, dut.u_alloc.pending_end_q,
+         dut.u_alloc.pending_x_q, dut.u_alloc.pending_y_q} !== 27'd0) begin
+      fail("pending allocation not cleared by a one-cycle core reset");
+    end
+    reload_allocation(10, 40, 25, 129);
+    steady(3000, "after a one-cycle core reset");
 
     $display("%0d MTPs checked (%0d saturated), payload %0d of %0d eligible slots",
              mtps_checked, mtps_saturated, payload_total, eligible_total);

@@ -1,5 +1,6 @@
 rtl/sync2.sv
 rtl/rst_sync.sv
+rtl/clk_gate.sv
 rtl/reg_cfg_xfer.sv
 rtl/reg_event_sync.sv
 rtl/reg_snapshot.sv

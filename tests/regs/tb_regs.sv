@@ -225,6 +225,7 @@ module tb_regs;
     .core_link_dest_rst_n(core_link_dest_rst_n),
     .dp_link_cfg_rst_n   (dp_link_cfg_rst_n),
     .dp_link_dest_rst_n  (dp_link_dest_rst_n),
+    .scan_en             (1'b0),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
@@ -1100,6 +1101,75 @@ module tb_regs;
     repeat (2) @(negedge frl_clk);
     frl_rst_n = 1'b1;
     check_destinations("FRL clock arriving after power-up");
+
+    // Gated registers: each reset alone, with no access or event in flight, brings them back
+    // to their reset values
+    write_reg(ADDR_IRQ_ENABLE, 32'h0000_0155);
+    write_reg(ADDR_SLOT_RANGE, 32'h0000_2A15);
+    write_reg(ADDR_SLOT_ALLOC, 32'h0000_2B3C);
+    write_reg(ADDR_H_ACTIVE, 32'd3840);
+    write_reg(ADDR_H_TOTAL, 32'd4400);
+    write_reg(ADDR_H_SYNC, 32'd88);
+    write_reg(ADDR_V_ACTIVE, 32'd2160);
+    write_reg(ADDR_V_TOTAL, 32'd2250);
+    write_reg(ADDR_V_SYNC, 32'd10);
+    control_shadow = 32'h3;
+    write_reg(ADDR_CONTROL, control_shadow);
+    packer_delay = 40;
+    write_reg(ADDR_ALLOC_TRIGGER, 32'h1);
+    wait_idle("gated registers programmed");
+    check_reg(ADDR_ALLOC_APPLIED, 32'h2B3C_2A15, "ALLOC_APPLIED before the gated-register resets");
+    write_reg(ADDR_FLAGS, 32'h7FF);
+    repeat (30) begin
+      @(negedge core_clk);
+      rs_block_done = next_random() % 2 == 0;
+      rs_block_corrected = 4'(next_random() % 9);
+      rs_superblock_done = next_random() % 4 == 0;
+    end
+    rs_block_done = 1'b0;
+    rs_superblock_done = 1'b0;
+    frl_event(2, 5);
+    check_counters("counters before the gated-register resets");
+
+    // core reset: the applied core group and allocation clear while the pin is low
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    expect_equal({15'd0, stream_enable, exp_h_active}, 32'd0, "stream_enable and h_active in core reset");
+    expect_equal({exp_h_total, exp_h_sync}, 32'd0, "h_total and h_sync in core reset");
+    expect_equal({exp_v_active, exp_v_total}, 32'd0, "v_active and v_total in core reset");
+    expect_equal({16'd0, exp_v_sync}, 32'd0, "v_sync in core reset");
+    expect_equal({5'd0, alloc_now, alloc_x, alloc_y, alloc_end, alloc_start}, 32'd0, "allocation in core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    check_counters("RS counters after a core reset");
+    check_destinations("core group reloaded after a core reset");
+
+    // frl reset: the character error counter starts again from 0
+    @(negedge frl_clk);
+    frl_rst_n = 1'b0;
+    repeat (4) @(negedge frl_clk);
+    frl_rst_n = 1'b1;
+    check_counters("FRL counter after an frl reset");
+    write_reg(ADDR_FLAGS, 32'h7FF);
+
+    // cfg reset: the first read comes before the copies' first refresh
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    wait_cfg(4);
+    cfg_rst_n = 1'b1;
+    control_shadow = 32'h4;
+    check_reg(ADDR_MEAS_V, 32'h0, "MEAS_V copy right after the register reset");
+    foreach (reg_table[i]) begin
+      if (!reg_table[i].read_only && reg_table[i].addr != ADDR_FLAGS) begin
+        check_reg(reg_table[i].addr, reg_table[i].reset_value,
+                  $sformatf("%04h after the register reset", reg_table[i].addr));
+      end
+    end
+    check_reg(ADDR_ALLOC_APPLIED, 32'h0, "ALLOC_APPLIED after the register reset");
+    wait_cfg(60);
+    check_reg(ADDR_MEAS_V, {meas_v_total, meas_v_active}, "MEAS_V copy refreshed after the register reset");
+    check_destinations("defaults after the gated-register resets");
 
     $display("%0d checks", checks);
     if (errors == 0) begin

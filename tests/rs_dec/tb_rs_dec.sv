@@ -895,6 +895,25 @@ module tb_rs_dec #(
     end
     wait_drained("reset");
 
+    // A one-cycle reset while the decoder is idle must clear the error table's valid bits and the
+    // searched count, whose clock is gated outside the check cycle and the search windows.
+    if (u_dut.u_search.entry_valid == 8'h00 || u_dut.u_search.searched_symbols == 11'd0) begin
+      fail("error table already clear before the one-cycle reset");
+    end
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    model_lost = 1'b0;
+    model_run = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (u_dut.u_search.entry_valid !== 8'h00 || u_dut.u_search.searched_symbols !== 11'd0) begin
+      fail("error table not cleared by a one-cycle reset");
+    end
+    for (int b = 0; b < 2; b++) begin
+      add_full(2, 2, 2, 2, PATTERN_RANDOM, b == 0, 1'b0);
+    end
+    wait_drained("one-cycle reset");
+
     // Results
     if (seen_done + flushed_blocks != planned_blocks) begin
       fail($sformatf("%0d blocks delivered, %0d expected", seen_done, planned_blocks - flushed_blocks));
