@@ -1,14 +1,22 @@
-# Clock trees, and the SRAMs hung on the core_clk tree
+# Clock trees, and the SRAMs' clock gates hung on the core_clk tree
 source $::env(FLOW_DIR)/setup.tcl
 
-# SRAM clock pins off the net
+# SRAM clock gates off the net
 # The tree builder gives macros a tree of their own, which clocks them well before the registers that
-# feed them and costs hold cells at every input. They are hung on the register tree once it stands.
+# feed them and costs hold cells at every input. Each macro's clock gate stands beside it, and the gate,
+# not the macro, is hung on the register tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set macro_clocks $inst [$pin getNet]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} { error "macro [inst_name $inst] has no clock gate" }
+    set pin [$gate findITerm CLK]
+    dict set macro_clocks $gate [$pin getNet]
     $pin disconnect
 }
 
@@ -47,13 +55,24 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# SRAM clock pins onto the leaf of the tree that their net had with a register nearest to them, so that
-# they are clocked with the registers around them
-dict for {inst root} $macro_clocks {
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Macro clock gates onto the tree above the leaf that their net had with a register nearest to them.
+# At SS a gate takes about twice a tree buffer's delay from its clock to the macro, so the gate taps
+# the tree MACRO_GATE_TAP_LEVELS buffers above that leaf, and the macro is clocked with the registers
+# around it.
+proc tap_above {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+dict for {gate root} $macro_clocks {
+    set pin [$gate findITerm CLK]
+    lassign [$gate getLocation] pin_x pin_y
     set best ""
     foreach net [leaf_nets $root] {
         foreach iterm [$net getITerms] {
@@ -65,9 +84,10 @@ dict for {inst root} $macro_clocks {
             }
         }
     }
-    $pin connect $best
-    puts [format "%s clock from %s, %.1f um from its nearest pin" [inst_name $inst] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    set tap [tap_above $best $::env(MACRO_GATE_TAP_LEVELS)]
+    $pin connect $tap
+    puts [format "%s clock from %s, above leaf %s %.1f um from its nearest pin" [inst_name $gate] [$tap getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 write_db $::env(STAGE_DIR)/tree.odb

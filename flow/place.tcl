@@ -84,6 +84,58 @@ place_clock_pins cfg_clk [expr {[lindex [domain_middle cfg] 0] / $dbu}]
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 check_constrained global_placement
 
+# Clock gates
+# A macro's gate stands beside the macro's clock pin, just outside the halo, so that only the gated clock
+# net is short and the gate hangs on the register tree beside the macro. A register group's gate goes to
+# the middle of its registers, where the tree builder starts that group's branch.
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set macro_gates 0
+set group_gates 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clk_rst/* [inst_name $gate]]} continue
+    set sinks {}
+    set macro ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set macro $iterm
+        } else {
+            lappend sinks $inst
+        }
+    }
+    if {$macro ne ""} {
+        set box [$macro getBBox]
+        set outline [[$macro getInst] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+            set x [expr {[$outline xMin] - $halo - [[$gate getMaster] getWidth]}]
+        } else {
+            set x [expr {[$outline xMax] + $halo}]
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # A macro's clock pin takes 25 fF, which a one-drive gate reaches only after 100 ps at SS
+        $gate swapMaster [$db findMaster $::env(MACRO_CLOCK_GATE)]
+        incr macro_gates
+    } elseif {[llength $sinks]} {
+        set x 0
+        set y 0
+        foreach inst $sinks {
+            lassign [$inst getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set x [expr {$x / [llength $sinks]}]
+        set y [expr {$y / [llength $sinks]}]
+        incr group_gates
+    } else {
+        continue
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+puts "Clock gates: $macro_gates beside their macros, $group_gates at the middle of their registers"
+
 # Port buffers and repair at the slow corner
 estimate_parasitics -placement
 buffer_ports

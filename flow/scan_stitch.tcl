@@ -1,8 +1,9 @@
-# Scan chains by location
+# Scan chains by clock gate and location
 # Chains stay inside one clock domain, so that no lockup latch is needed. Each domain gets at least one
-# chain and the rest go where chains are longest; inside a domain the flops are cut into strips by x
-# and each chain runs down one half of its strip and back up the other, so that it starts and ends
-# near the scan pins on the north edge.
+# chain and the rest go where chains are longest; inside a domain the groups of flops behind one clock
+# gate are cut into strips by x, and each chain runs down one half of its strip and back up the other,
+# so that it starts and ends near the scan pins on the north edge. A hop from one gate's group to the
+# next costs hold cells in front of a scan input, because the two groups' clocks arrive apart.
 
 # Domain of a clock net: the scan clock mux found behind its buffers and clock gates
 proc clock_domain {net} {
@@ -58,25 +59,100 @@ proc location {inst} {
 proc snake {points downward} {
     set keyed {}
     foreach point $points {
-        lassign $point x y inst
+        lassign $point x y item
         set band [expr {int(floor($y / 5.4))}]
         set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list [expr {$downward ? -$band : $band}] $along $inst]
+        lappend keyed [list [expr {$downward ? -$band : $band}] $along $item]
     }
-    lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $item 2 }
+    lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $entry 2 }
+}
+
+# Clock gate of a flop: the gate that drives its clock net, or none
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Groups in chain order: the flops of one clock gate stay together, at their middle, so that a chain
+# crosses from one gate's group to the next a few times rather than at every other flop. Flops without
+# a gate are groups of one.
+proc flop_groups {insts} {
+    set groups {}
+    set singles 0
+    foreach inst $insts {
+        set gate [clock_gate $inst]
+        if {$gate eq ""} {
+            set gate single[incr singles]
+        }
+        dict lappend groups $gate [location $inst]
+    }
+    set result {}
+    dict for {gate points} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set count [llength $points]
+        lappend result [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [list $gate $points]]
+    }
+    return $result
+}
+
+# Flops of a list of groups in order, each group walked by its own snake
+proc group_flops {groups} {
+    set order {}
+    foreach group $groups {
+        lassign $group gate points
+        lappend order {*}[lmap inst [snake $points 0] { list $gate $inst }]
+    }
+    return $order
 }
 
 set chain_index 0
 set report [open $::env(STAGE_DIR)/scan_chains.rpt w]
-puts $report [format "%-6s %-6s %7s  %s" chain domain flops "first / last"]
+puts $report [format "%-6s %-6s %7s %11s  %s" chain domain flops "gate hops" "first / last"]
 foreach domain $domains {
-    set points [lsort -index 0 -real [lmap inst [dict get $flops $domain] { location $inst }]]
+    set groups [lsort -index 0 -real [flop_groups [dict get $flops $domain]]]
     set parts [dict get $chains_of $domain]
-    set total [llength $points]
-    for {set part 0} {$part < $parts} {incr part} {
-        set strip [lrange $points [expr {$part * $total / $parts}] [expr {($part + 1) * $total / $parts - 1}]]
+    set total [llength [dict get $flops $domain]]
+
+    # Strips of about equal flop count, whole groups each
+    set strips {}
+    set strip {}
+    set taken 0
+    set part 1
+    foreach group $groups {
+        lappend strip $group
+        incr taken [llength [lindex $group 2 1]]
+        if {$part < $parts && $taken >= $part * $total / $parts} {
+            lappend strips $strip
+            set strip {}
+            incr part
+        }
+    }
+    lappend strips $strip
+
+    foreach strip $strips {
         set half [expr {[llength $strip] / 2}]
-        set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] 1] [snake [lrange $strip $half end] 0]]
+        set order [group_flops [concat [snake [lrange $strip 0 [expr {$half - 1}]] 1] \
+            [snake [lrange $strip $half end] 0]]]
+        set hops 0
+        set previous ""
+        foreach entry $order {
+            set gate [lindex $entry 0]
+            if {$previous ne "" && $gate ne $previous && !([string match single* $gate] && [string match single* $previous])} {
+                incr hops
+            }
+            set previous $gate
+        }
+        set order [lmap entry $order { lindex $entry 1 }]
 
         # scan_in gate, flop to flop, scan_out gate
         set in_gate [$block findInst u_scan_in_and_$chain_index]
@@ -110,7 +186,7 @@ foreach domain $domains {
             $input connect $link
             break
         }
-        puts $report [format "%-6d %-6s %7d  %s / %s" $chain_index $domain [llength $order] \
+        puts $report [format "%-6d %-6s %7d %11d  %s / %s" $chain_index $domain [llength $order] $hops \
             [string map {\\ ""} [inst_name [lindex $order 0]]] [string map {\\ ""} [inst_name [lindex $order end]]]]
         incr chain_index
     }

@@ -89,7 +89,28 @@ proc read_constraints {} {
     foreach mode $::env(MODES) {
         read_sdc_strict [file join $::env(CONSTRAINTS_DIR) $mode.sdc] $mode
     }
+    if {"shift" in $::env(MODES)} {
+        scan_enable_at_flops shift
+    }
     set_mode [lindex $::env(MODES) 0]
+}
+
+# The shift constraints hold scan_en at 1, and a clock gate whose test enable is held at 1 passes no
+# edge in the timer, which would leave every gated register untimed in shift. The flow's shift scenes
+# hold the flops' scan enables instead and leave the gates' test enables free.
+proc scan_enable_at_flops {mode} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+    set enables {}
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "SE"} {
+                lappend enables $pin
+            }
+        }
+    }
+    set_case_analysis 1 $enables
+    puts "Scan enable held at [llength $enables] flops in $mode"
 }
 
 # Stages after the clock tree set clock_tree_built before this file, so that port budgets count from

@@ -173,4 +173,5 @@ def main():
         print(f"{place:28} {number:8,}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -11,7 +11,7 @@ SCAN_CASE_CHAIN ?= 3
 MACRO_MODELS := $(sort $(wildcard tb/ram/*.sv))
 DFT_TIMEOUT := 600
 
-.PHONY: scan_shift scan_case xprop xprop_rtl xprop_netlist xprop_case
+.PHONY: scan_shift scan_case scan_gate_case xprop xprop_rtl xprop_netlist xprop_case
 
 # A run folder with its own copy of the netlist and the kit models it uses, so that a stage
 # rebuilt meanwhile cannot mix two netlists. $(1): folder, $(2): netlist
@@ -99,3 +99,16 @@ xprop_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
 	@grep -qE '^dp_tx_data: [1-9][0-9]* of' $(DFT_DIR)/xprop_case/run/sim.log || \
 		{ echo "xprop_case: the bench failed, but not on dp_tx_data"; exit 1; }
 	@echo "xprop_case: the bench failed on the netlist with $(XPROP_CASE_PORT) cut, with dp_tx_data unknown"
+
+# The same bench on a copy whose first inferred clock gate has its test enable tied low: its registers
+# stop shifting, so the shift must fail
+scan_gate_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+	@rm -rf $(DFT_DIR)/scan_gate_case && mkdir -p $(DFT_DIR)/scan_gate_case
+	@python3 tests/cases/scan/tie_gate_enable.py $(DFT_NETLIST) $(DFT_DIR)/scan_gate_case/tied.v
+	$(call dft_netlist,$(DFT_DIR)/scan_gate_case/run,$(DFT_DIR)/scan_gate_case/tied.v)
+	$(call scan_files,$(DFT_DIR)/scan_gate_case/run)
+	$(call dft_sim,$(DFT_DIR)/scan_gate_case/run,tb_scan_shift,$(SIM_NETLIST_FLAGS))
+	@grep -E '^(PASS|FAIL) chain|^TEST' $(DFT_DIR)/scan_gate_case/run/sim.log
+	@if $(call dft_passed,$(DFT_DIR)/scan_gate_case/run); then \
+		echo "scan_gate_case: the shift passed with a clock gate shut in shift"; exit 1; fi
+	@echo "scan_gate_case: the shift failed with a clock gate shut in shift"

@@ -16,3 +16,7 @@ export HOLD_SLACK_MARGIN := 8
 
 # Delay cells, barred elsewhere, serve hold repair alone: the SRAM inputs need about 50 ps of hold
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Tree levels above the nearest register leaf at which each macro's clock gate is hung: the gate
+# takes about two buffers' delay, so that the macro is clocked with its neighbours
+export MACRO_GATE_TAP_LEVELS := 2

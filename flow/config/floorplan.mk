@@ -1,10 +1,11 @@
 # Floorplan
 
-# Outline frozen at RTL freeze: a die of 1.6:1, long side east-west, around a core of 4,209 sites by
-# 520 rows, which held cells and macros at 54% utilization after the clock tree and hold repair. Later
-# RTL, synthesis and ECO changes leave it where it is. In um.
-export DIE_AREA := 0 0 231.606 144.72
-export CORE_AREA := 2.16 2.16 229.446 142.56
+# Outline frozen for release 1.1: a die of 1.6:1, long side east-west, around a core of 4,088 sites by
+# 505 rows, which holds cells, taps and macros at 54% after the clock tree and hold repair of the
+# clock-gated RTL (16,238 um2; scripts/derive_outline.py). Later RTL, synthesis and ECO changes leave
+# it where it is. In um.
+export DIE_AREA := 0 0 225.072 140.67
+export CORE_AREA := 2.16 2.16 222.912 138.51
 
 # Macro keep-out: rows are cut this far around every macro, and the placer keeps out of it
 export MACRO_ROWS_HALO_X := 2.16

@@ -14,3 +14,6 @@ export SETUP_SLACK_MARGIN := 20
 
 # Paths listed in the placed-timing report
 export REPORT_PATHS := 20
+
+# Gate of each macro's clock, in place of the one-drive gate of the RTL wrapper
+export MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_L

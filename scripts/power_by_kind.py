@@ -1,0 +1,69 @@
+"""Splits the sign-off power report of rajang_pcon by kind of cell: macros by instance, flops, clock
+tree, clock gates, hold delay cells, repair buffers and logic by unit.
+
+Usage: power_by_kind.py INSTANCES.tsv LIMITS.toml
+
+INSTANCES.tsv is power/instances.tsv of a sign-off run. The macro power that the limits add to each
+instance (macro_mw) is shown beside the macros' own Liberty power, since the report's total holds both.
+"""
+import collections
+import csv
+import sys
+import tomllib
+
+from cell_kinds import UNITS, kind_of, unit_of
+
+ROWS = ["flops", "clock tree buffers", "clock gates", "hold delay cells", "repair buffers", "port buffers",
+        "tie cells", "other top-level cells"]
+
+
+def row_of(name, master):
+    kind = kind_of(name, master)
+    if kind in ("scan flops", "other flops"):
+        return "flops"
+    if kind in ("logic in units", "gates remapped by repair"):
+        return f"logic, {unit_of(name)}"
+    return kind
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    with open(sys.argv[2], "rb") as limits:
+        added = tomllib.load(limits).get("power", {}).get("macro_mw", {})
+    power = collections.defaultdict(float)
+    cells = collections.Counter()
+    macros = []
+    with open(sys.argv[1]) as report:
+        for record in csv.DictReader(report, delimiter="\t"):
+            name, master = record["instance"], record["cell"]
+            milliwatts = 1e3 * float(record["total_w"])
+            if kind_of(name, master) == "macros":
+                if master not in added:
+                    sys.exit(f"no macro_mw for {master} in {sys.argv[2]}")
+                macros.append((name, master, milliwatts, added[master]))
+                continue
+            row = row_of(name, master)
+            if row in ("fill", "taps"):
+                continue
+            power[row] += milliwatts
+            cells[row] += 1
+    if not macros or not power:
+        sys.exit(f"nothing read from {sys.argv[1]}")
+
+    total = 0.0
+    print(f"{'kind':44} {'cells':>7} {'mW':>8}")
+    for name, master, liberty, extra in sorted(macros):
+        print(f"{'macro ' + name:44} {1:7} {liberty + extra:8.2f}  ({liberty:.2f} Liberty + {extra:.2f} added)")
+        total += liberty + extra
+    for row in ROWS + [f"logic, {unit}" for unit in UNITS + ["(top)"]]:
+        if cells[row]:
+            print(f"{row:44} {cells[row]:7,} {power[row]:8.2f}")
+            total += power[row]
+    unknown = set(power) - set(ROWS) - {f"logic, {unit}" for unit in UNITS + ["(top)"]}
+    if unknown:
+        sys.exit(f"cells of no row: {sorted(unknown)}")
+    print(f"{'total':44} {sum(cells.values()) + len(macros):7,} {total:8.2f}")
+
+
+main()
