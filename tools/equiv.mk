@@ -2,7 +2,7 @@
 
 # Real folder of the checks: the checker refuses a path through the build link
 EQUIV_ROOT = $(shell readlink -f $(BUILD))/equiv
-EQUIV_HINTS = $(shell readlink -f $(BUILD))/synth/stages
+EQUIV_HINTS = $(shell readlink -f $(BUILD))/synth/hints
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 600

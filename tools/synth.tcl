@@ -38,6 +38,8 @@ report_results > $out_dir/synth_results.rpt
 report_estimate > $out_dir/synth_estimate.rpt
 report_cell_usage > $out_dir/synth_cells.rpt
 write_netlist -flat -paths $out_dir/$top.v
+# Hints for the equivalence check, which pair each inferred clock gate with its enable
+write_hints $out_dir/hints
 
 # Cells by unit and threshold voltage
 set units {}
