@@ -43,6 +43,7 @@ models_lane() {
 netlist_lane() {
   step scan_shift $lane_make scan_shift DFT_STAGE=final
   step scan_case $lane_make scan_case DFT_STAGE=final
+  step scan_gate_case $lane_make scan_gate_case DFT_STAGE=final
   step xprop $lane_make xprop DFT_STAGE=final
   step xprop_case $lane_make xprop_case DFT_STAGE=final
   step gate_bench $lane_make gate_bench DFT_STAGE=final
@@ -57,7 +58,7 @@ models_lane &
 netlist_lane &
 mux_lane &
 wait
-steps+=(targets targets_cases worst_paths abstract_check abstract_check_case scan_shift scan_case xprop xprop_case
+steps+=(targets targets_cases worst_paths abstract_check abstract_check_case scan_shift scan_case scan_gate_case xprop xprop_case
         gate_bench gate_case mux_sdf mux_sdf_case)
 
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv

@@ -12,4 +12,6 @@ export ROUTE_HOLD_MARGIN := 5
 # ECO on the routed database: repair rounds on extracted wires, and the slack they aim for in ps
 export ECO_ROUNDS := 3
 export ECO_SETUP_MARGIN := 5
-export ECO_HOLD_MARGIN := 5
+# The flow's timer read the thinnest hold 1.5 to 2.5 ps above sign-off's at release 1.0 (a shift port
+# path), so the ECO aims 3 ps higher than before, to keep sign-off's hold at 5 ps or more
+export ECO_HOLD_MARGIN := 8
