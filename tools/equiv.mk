@@ -14,3 +14,6 @@ EQUIV_ENV = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_ROOT=$(EQUIV_ROOT) EQUIV_HINTS=$
 # $(1) names the check and its folder, $(2) is the netlist
 EQUIV_CHECK = $(EQUIV_ENV) tools/equiv.sh $(1) $(2)
 EQUIV_CHECK_FAILS = $(EQUIV_ENV) tools/equiv.sh --expect-difference $(1) $(2)
+# The same against a reference netlist $(3) in place of the RTL
+EQUIV_CHECK_NETLISTS = $(EQUIV_ENV) EQUIV_GOLDEN=$(3) tools/equiv.sh $(1) $(2)
+EQUIV_CHECK_NETLISTS_FAILS = $(EQUIV_ENV) EQUIV_GOLDEN=$(3) tools/equiv.sh --expect-difference $(1) $(2)

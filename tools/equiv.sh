@@ -1,5 +1,6 @@
 #!/bin/bash
 # Equivalence of one netlist with the RTL: equiv.sh [--expect-difference] CHECK NETLIST
+# With EQUIV_GOLDEN set to a netlist, the reference is that netlist instead of the RTL.
 # Make gives SYNTH, EQUIV, DESIGN_NAME, LIB_FILES, RTL_FILES and the EQUIV_ settings of equiv.mk.
 set -euo pipefail
 
@@ -28,8 +29,12 @@ removed=()
 for port in $EQUIV_REMOVED_PORTS; do
   removed+=(--remove-port "$port")
 done
-$SYNTH ref --top "$DESIGN_NAME" "${libraries[@]}" "${removed[@]}" --findings "$work/in/ref.findings" \
-  -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+  python3 "$repo/scripts/drop_ports.py" "$(readlink -f "$EQUIV_GOLDEN")" "$work/in/ref.v" $EQUIV_REMOVED_PORTS
+else
+  $SYNTH ref --top "$DESIGN_NAME" "${libraries[@]}" "${removed[@]}" --findings "$work/in/ref.findings" \
+    -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+fi
 
 # The netlist without the scan outputs, which the reference no longer has
 python3 "$repo/scripts/drop_ports.py" "$netlist" "$work/in/$DESIGN_NAME.v" $EQUIV_REMOVED_PORTS
@@ -39,6 +44,10 @@ quoted_libs=$(printf "'%s', " $LIB_FILES)
 sed -e "s|@DESIGN@|$DESIGN_NAME|g" -e "s|@LIBRARIES@|${quoted_libs%, }|" -e "s|@HINTS@|$EQUIV_HINTS|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET_S@|$EQUIV_BUDGET_S|" \
     "$tools_dir/equiv_job.yaml" > "$work/in/job.yaml"
+# Two netlists share the library's macro views and need no hints from synthesis
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+  sed -i -e "s|, 'in/ref.v.boxes'||" -e '/^hints:/d' "$work/in/job.yaml"
+fi
 
 # Check
 cd "$work"
