@@ -25,7 +25,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 STAGES := synth floorplan pdn place cts route eco final
 
-.PHONY: all $(STAGES) check_floorplan check_floorplan_case equiv equiv_case early clean_flow FORCE
+.PHONY: all $(STAGES) check_floorplan check_floorplan_case equiv equiv_case equiv_rtl early clean_flow FORCE
 all: place check_floorplan
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -313,14 +313,18 @@ check_floorplan_case:
 	done < tests/cases/floorplan/expected_failures.txt
 	@echo "check_floorplan failed the bad placement on every planted fault"
 
-# Equivalence of the placed netlist with the RTL, and the check seen to fail on a copy with one gate changed
+# Equivalence of the placed netlist with the synthesized one, and the check seen to fail on a copy with
+# one gate changed. The synthesized netlist against the RTL is equiv_rtl.
 equiv: $(BUILD)/place/$(DESIGN).odb
-	@$(call EQUIV_CHECK,place,$(BUILD)/place/$(DESIGN).v)
+	@$(call EQUIV_CHECK_NETLISTS,place,$(BUILD)/place/$(DESIGN).v,$(BUILD)/synth/$(DESIGN).v)
 
 equiv_case: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/equiv
 	@python3 tests/cases/equiv/swap_gate.py $(BUILD)/place/$(DESIGN).v $(BUILD)/equiv/$(DESIGN)_swapped.v 'u_regs/rdata_q[0]'
-	@$(call EQUIV_CHECK_FAILS,case,$(BUILD)/equiv/$(DESIGN)_swapped.v)
+	@$(call EQUIV_CHECK_NETLISTS_FAILS,case,$(BUILD)/equiv/$(DESIGN)_swapped.v,$(BUILD)/synth/$(DESIGN).v)
+
+equiv_rtl: $(BUILD)/synth/$(DESIGN).v
+	@$(call EQUIV_CHECK,rtl,$(BUILD)/synth/$(DESIGN).v)
 
 # Constraints and taps of the placed design, in all three modes
 early: $(BUILD)/place/$(DESIGN).odb

@@ -123,21 +123,36 @@ foreach domain $domains {
     set parts [dict get $chains_of $domain]
     set total [llength [dict get $flops $domain]]
 
-    # Strips of about equal flop count, whole groups each
-    set strips {}
-    set strip {}
-    set taken 0
-    set part 1
+    # Strips of equal flop count: the groups in order of x, cut at the flop counts of an even split, so
+    # that a group is parted only where a strip ends
+    set order {}
     foreach group $groups {
-        lappend strip $group
-        incr taken [llength [lindex $group 2 1]]
-        if {$part < $parts && $taken >= $part * $total / $parts} {
-            lappend strips $strip
-            set strip {}
-            incr part
+        lassign [lindex $group 2] gate points
+        foreach point $points {
+            lappend order [list $gate $point]
         }
     }
-    lappend strips $strip
+    set strips {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $total / $parts}]
+        set last [expr {($part + 1) * $total / $parts - 1}]
+        set pieces {}
+        foreach entry [lrange $order $first $last] {
+            dict lappend pieces [lindex $entry 0] [lindex $entry 1]
+        }
+        set strip {}
+        dict for {gate points} $pieces {
+            set piece_x 0.0
+            set piece_y 0.0
+            foreach point $points {
+                set piece_x [expr {$piece_x + [lindex $point 0]}]
+                set piece_y [expr {$piece_y + [lindex $point 1]}]
+            }
+            set piece_count [llength $points]
+            lappend strip [list [expr {$piece_x / $piece_count}] [expr {$piece_y / $piece_count}] [list $gate $points]]
+        }
+        lappend strips $strip
+    }
 
     foreach strip $strips {
         set half [expr {[llength $strip] / 2}]
