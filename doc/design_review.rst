@@ -5,8 +5,9 @@ Rajang-PCON design review
 Before design work the plan was given, with the requirements, to reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets, and reported only faults they could
 show with a failing case. Findings DR1 to DR14 came from that review. A second review of the plan
-later worked four more cases, R2-1 to R2-4, all of which held for the plan as it then stood. Every
-fix below is in the specification, and each row names the test or run that covers it.
+later worked four more cases, R2-1 to R2-4, all of which held for the plan as it then stood. The plan
+for power recovery in release 1.1 was reviewed the same way, and its four findings are PR1 to PR4.
+Every fix below is in the specification, and each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,36 @@ fix below is in the specification, and each row names the test or run that cover
      - Only the packer holds the allocation, and a DP reset does not touch it. A core reset reloads
        the last applied copy in mode "now", and untriggered values stay pending.
      - test=cases
+   * - PR1
+     - Every register resets synchronously. A clock gate driven by the functional enable alone stays
+       shut through a reset, so the register block's slot range and X.Y keep their values through a
+       cfg reset, and a prefetch entry keeps an old line's word through a core reset.
+     - serious
+     - A gate's enable is its group's whole load condition, with the domain reset, the crossing
+       reset and the synchronous clears. Synthesis takes the same condition from the logic for the
+       gates it infers.
+     - tests/regs, tests/deframer, tests/line_buf, tests/rs_dec, tests/packer and tests/encoder
+       (a reset while the enable is idle), test=resets and test=reset_bounce on the RTL and on the
+       routed netlist (make gate_bench), sign-off gatesim
+   * - PR2
+     - A gate that synthesis infers has its test enable tied low, so a group whose functional
+       enable reads 0 stops shifting. With scan_en held at 1 at the gates, the flow's timer passes
+       no edge, and the gated registers go untimed in shift.
+     - serious
+     - The scan insertion moves every gate's test enable to scan_en and stops if one is left off
+       it. The flow's shift scenes hold the flops' scan enables and leave the gates' free.
+     - make scan_shift on the routed netlist, make scan_gate_case, shift hold at FF in sign-off
+   * - PR3
+     - Gating removes the hold multiplexers of the gated bits and most scan-path delay cells, which
+       leaves the frozen core of release 1.0 near 52% full.
+     - moderate
+     - The outline is derived again at 54% from the area after the clock tree and hold repair, at
+       1.6:1 with the south macro row checked, and frozen. The die only shrinks.
+     - scripts/derive_outline.py, make targets (utilization and outline), sign-off die-area goal
+   * - PR4
+     - The clock tree script hangs each macro's clock pin on the nearest register leaf. Behind a gate
+       that net has no register leaf, and a macro hung on a leaf directly bypasses its gate.
+     - serious
+     - Each macro's gate stands beside the macro and the gate is hung on the register tree. Its
+       delay is budgeted in the hold and read paths at the macro.
+     - power per macro and macro clock latency in record 07, sign-off slack and clock_tree

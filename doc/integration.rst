@@ -68,9 +68,17 @@ time (no source, link training). The block then only holds the FRL side, and the
 the DP side go on.
 
 frl_clk and dp_clk reach their registers within 350 ps of the clock pin in both functional modes,
-mux included. On the delivered layout the latest of them sees the edge about 245 ps after the pin at
+mux included. On the delivered layout the latest of them sees the edge about 302 ps after the pin at
 the slow corner (see `Clock insertion`_). core_clk and cfg_clk have no such limit, and their
 insertion is in the Liberty views. The skew at each domain's registers stays within 80 ps.
+
+Inside the block, the clocks of the seven SRAM macros and of many register groups are gated. Each
+macro has its own gate beside it, which passes an edge only in a cycle with a read or write. The
+register groups have 52 gates written in the RTL and 255 inferred by synthesis, besides the 24 entry
+gates of the two crossing FIFOs. Every gate is a library integrated clock gate (ICG) cell with its
+test enable on scan_en. Nothing changes at the ports, because the gates sit in the trees behind the
+clock muxes and their delay is part of the insertion figures. In shift, scan_en holds every gate's
+test enable high, so every gate is open and the chains shift on every scan_clk edge.
 
 
 Clock selects and rate switch
@@ -267,17 +275,17 @@ Pins and supplies
 .. image:: ../runs/rajang_pcon_floorplan.png
    :alt: floorplan of the routed layout, cells coloured by unit, macros named
 
-The die is 231.606 x 144.72 um with its origin at the south-west corner, and the core is inset by
+The die is 225.072 x 140.67 um with its origin at the south-west corner, and the core is inset by
 2.16 um on every side. Signal pins are 84 x 24 nm shapes on M4 on the west and east edges and 24 x 84
 nm shapes on M5 on the north edge, and the south edge has none. The positions below are the pin
-centres of the routed layout of commit fb5b480 (record 06), which the delivered LEF repeats.
+centres of the routed layout of commit a196f04 (record 07), which the delivered LEF repeats.
 
 The floorplan places the lane pins itself. They run up the west and east edges in lane order from the
 south end, lane n in bit order from its lowest bit, and are spread evenly over the core's height (y
-2.16 to 142.56 um), each pin at the centre of its share and on the nearest M4 track. On the west edge
-the 148 FRL pins share 140.40 um, a pitch of 0.949 um on average (0.912 or 0.960 um between
+2.16 to 138.51 um), each pin at the centre of its share and on the nearest M4 track. On the west edge
+the 148 FRL pins share 136.35 um, a pitch of 0.921 um on average (0.912 or 0.960 um between
 neighbours), and each lane's frl_rx_valid bit follows its last data bit. On the east edge the 128 DP
-pins have a pitch of 1.097 um on average (1.056 or 1.104 um). The PHY wrappers can therefore bring
+pins have a pitch of 1.065 um on average (1.056 or 1.104 um). The PHY wrappers can therefore bring
 each lane in at the height of its own pins.
 
 .. list-table::
@@ -291,35 +299,35 @@ each lane in at the height of its own pins.
    * - west
      - 0
      - frl_rx_data[0] to [35], frl_rx_valid[0]
-     - 2.652 to 36.780
+     - 2.604 to 35.772
    * - west
      - 1
      - frl_rx_data[36] to [71], frl_rx_valid[1]
-     - 37.740 to 71.868
+     - 36.732 to 69.852
    * - west
      - 2
      - frl_rx_data[72] to [107], frl_rx_valid[2]
-     - 72.828 to 107.004
+     - 70.812 to 103.980
    * - west
      - 3
      - frl_rx_data[108] to [143], frl_rx_valid[3]
-     - 107.916 to 142.092
+     - 104.892 to 138.060
    * - east
      - 0
      - dp_tx_data[0] to [31]
-     - 2.700 to 36.732
+     - 2.700 to 35.724
    * - east
      - 1
      - dp_tx_data[32] to [63]
-     - 37.788 to 71.820
+     - 36.780 to 69.804
    * - east
      - 2
      - dp_tx_data[64] to [95]
-     - 72.924 to 106.908
+     - 70.860 to 103.884
    * - east
      - 3
      - dp_tx_data[96] to [127]
-     - 108.012 to 141.996
+     - 104.940 to 137.964
 
 On the north edge the clock pins are fixed by the flow. scan_clk stays at the middle of the edge,
 and after the first spread of the cells each other clock pin moves right above the middle of its
@@ -336,37 +344,37 @@ no bit order and may change with the next layout.
    * - north edge (M5), from west to east
      - x (um)
    * - frl_clk
-     - 28.1
+     - 26.9
    * - reg_wdata[31:16]
-     - 55.9 to 57.3
+     - 52.6 to 54.1
    * - scan_en
-     - 89.6
+     - 86.5
    * - frl_rst_n
-     - 95.7
+     - 92.5
    * - scan_clk
-     - 115.8
+     - 112.5
    * - core_clk_sel
-     - 119.5
-   * - core_rst_n
-     - 126.6
-   * - scan_out (8), scan_in (8) and test_mode, mixed
-     - 137.7 to 140.0
+     - 113.7
+   * - test_mode
+     - 117.4
+   * - scan_out (8) and scan_in (8), mixed
+     - 122.8 to 125.2
    * - core_clk_full, core_clk_half
-     - 140.3 and 141.3
+     - 136.5 and 137.5
    * - cfg_rst_n
-     - 142.0
+     - 138.9
    * - reg_wdata[15:0], reg_addr (16), reg_rdata (32), reg_irq, reg_req, reg_write, reg_ack and
-       reg_err, mixed, with cfg_clk at x 156.8
-     - 149.8 to 167.8
+       reg_err, mixed, with cfg_clk at x 150.6 and core_rst_n at x 154.4
+     - 140.0 to 163.9
    * - dp_clk_sel, dp_rst_n
      - 174.3 and 174.4
    * - dp_clk_full, dp_clk_half
-     - 218.4 and 219.4
+     - 211.8 and 212.8
 
 The block has one supply pair. VDD and VSS are each brought out as seven M8 straps, 1.6 um wide, that
-run east to west over the whole core (x 2.16 to 229.446 um). A VSS strap lies 3.6 um south of each
-VDD strap, and the pairs repeat every 21.6 um. The chip's grid should connect to them along their
-length.
+run east to west over the whole core (x 2.16 to 222.912 um, the VDD straps to 222.976 um). A VSS strap
+lies 3.6 um south of each VDD strap, and the pairs repeat every 21.6 um. The chip's grid should
+connect to them along their length.
 
 .. list-table::
    :header-rows: 1
@@ -489,28 +497,27 @@ The chip provides the rest:
 Note that the clock-tree arcs of a tap pin (core_clk_full, core_clk_half, dp_clk_full, dp_clk_half)
 take their minimum from the glitch-free mux's own flops, which the tap clocks directly, and their
 maximum from the registers behind the mux. In the full-mode view at the slow corner of the layout of
-commit fb5b480, for example, dp_clk_full reads about 23 ps minimum and 233 ps maximum at the fastest
-input transition, and the tap that the mode does not select reaches the mux's flops alone
-(dp_clk_half 22 to 24 ps). The spread of the dp registers is therefore taken from `Clock insertion`_,
-not from those arcs.
+commit a196f04 (record 07), for example, dp_clk_full reads about 21 ps minimum and 286 ps maximum
+at the fastest input transition, and the tap that the mode does not select reaches the mux's flops
+alone (dp_clk_half 20 to 22 ps). The spread of the dp registers is therefore taken from
+`Clock insertion`_, not from those arcs.
 
 
 Figures of the delivered layout
 ===============================
 
 The figures below belong to one layout and are refreshed together with each delivery. They are
-those of the routed layout of commit fb5b480, the candidate for release 1.0, whose sign-off is
-record 06 of the runs.
+those of the routed layout of commit a196f04 (record 07), the candidate for release 1.1.
 
 Clock insertion
 ---------------
 
 The insertion delay runs from the clock pin to the clock pins of the domain's registers, the
-glitch-free mux and the scan clock mux included. It is measured with each mode's SDC without driving
-cells, as the Liberty views are written, so no external driver is counted, and the early figure
-carries the constraints' early derate (0.95) and the late one their late derate (1.05). The frl
-domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain 1,124,
-of which 128 drive dp_tx_data.
+glitch-free mux, the scan clock mux and the clock gates included. It is measured with each mode's SDC
+without driving cells, as the Liberty views are written, so no external driver is counted, and the
+early figure carries the constraints' early derate (0.95) and the late one their late derate (1.05).
+The frl domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain
+1,124, of which 128 drive dp_tx_data.
 
 .. list-table::
    :header-rows: 1
@@ -522,48 +529,48 @@ of which 128 drive dp_tx_data.
      - fast, min to max (ps)
    * - full
      - frl_clk, every frl register
-     - 162.4 to 209.8
-     - 96.6 to 121.6
+     - 189.9 to 236.6
+     - 112.9 to 139.6
    * - full
      - frl_clk, FRL port registers
-     - 167.6 to 204.4
-     - 97.7 to 119.7
+     - 193.4 to 231.2
+     - 115.7 to 137.7
    * - full
      - dp_clk_full, every dp register
-     - 202.8 to 245.2
-     - 118.8 to 142.8
+     - 242.0 to 301.5
+     - 139.1 to 170.3
    * - full
      - dp_clk_full, DP port registers
-     - 202.8 to 244.4
-     - 119.8 to 141.7
+     - 246.9 to 292.9
+     - 142.9 to 168.3
    * - half
      - frl_clk, every frl register
-     - 162.4 to 209.8
-     - 96.6 to 121.6
+     - 189.9 to 236.6
+     - 112.9 to 139.6
    * - half
      - frl_clk, FRL port registers
-     - 167.6 to 204.4
-     - 97.7 to 119.7
+     - 193.4 to 231.2
+     - 115.7 to 137.7
    * - half
      - dp_clk_half, every dp register
-     - 191.8 to 233.8
-     - 113.2 to 137.1
+     - 229.3 to 288.2
+     - 132.6 to 163.4
    * - half
      - dp_clk_half, DP port registers
-     - 191.8 to 233.0
-     - 114.2 to 136.0
+     - 234.2 to 279.6
+     - 136.4 to 161.4
    * - shift
      - scan_clk, every frl register
-     - 119.8 to 159.9
-     - 70.7 to 91.3
+     - 147.0 to 186.5
+     - 87.2 to 109.6
    * - shift
      - scan_clk, every dp register
-     - 101.1 to 126.8
-     - 60.5 to 75.1
+     - 142.2 to 185.3
+     - 82.0 to 104.0
 
 frl_clk passes only the scan clock mux, so its figures are the same in full and half. The sign-off
 target script (scripts/clock_targets.tcl) measures with the constraints' BUFx4 driver on the clock
-pin, and reads 220.8 ps (frl_clk) and 273.2 ps (dp_clk) at the slow corner in full, against the limit
+pin, and reads 247.7 ps (frl_clk) and 328.1 ps (dp_clk) at the slow corner in full, against the limit
 of 350 ps. The table comes from
 
 .. code-block:: text
@@ -584,14 +591,14 @@ Power and IR drop
      - value
      - source
    * - power, workload at full rate
-     - 68.4 mW
-     - runs/signoff.csv (power_mw), record 06
+     - 45.9 mW
+     - runs/signoff.csv (power_mw), record 07
    * - of which the macros
-     - 45.3 mW
-     - record 06
+     - 31.3 mW, 25.5 mW of it the specification's figures
+     - record 07
    * - static IR drop, worst rail
-     - 16.0 mV, 2.29%, limit 3%
-     - record 06
+     - measured by the release run, limit 3%
+     - record 07
 
 Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every
 corner come from the typical view, and the IR drop takes the macros at the specification's figures

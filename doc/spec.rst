@@ -1061,6 +1061,57 @@ has left its crossing reset and written again.
        to every domain, which stops the stream. The cfg copies of counters restart at the next
        snapshot, while the counters themselves keep counting.
 
+Clock gating
+------------
+
+Release 1.1 gates the clock of every register group that holds its value for many cycles, and of
+every macro. The macros' clock pins draw their Liberty power on each edge whether or not the macro is
+accessed, and the flops' clock pins draw most of theirs the same way, so at full rate about 38 of the
+68.4 mW of release 1.0 followed the clock. Every gate is the kit's ICG, whose latch holds the enable
+while the clock is low, and every gate's test enable is on scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - gates
+     - count
+     - enable
+   * - macro clocks
+     - 7
+     - the macro's chip enable, so that it sees an edge only in a cycle with a read or a write
+   * - register groups in the RTL
+     - 52
+     - the group's whole load condition, with the domain reset, the crossing reset and the
+       synchronous clears, because every register resets synchronously and a gate shut through a
+       reset would keep the old value
+   * - crossing FIFO entries
+     - 24
+     - the entry's write, as in release 1.0
+   * - inferred by synthesis
+     - 255
+     - a shared load enable of 8 to 32 registers, taken from the logic with its resets
+
+The groups gated in the RTL are the deframer's timing capture, staging entries and video words, the
+line buffer's write assembly and prefetch entries, the register block's configuration, counters,
+snapshots and transfers, the RS decoder's beat, syndrome, solver, search and read-out stages, the
+packer's secondary-data words, repacker, line header and pending allocation, and the encoder's
+assembly entries and MTP count. Where the exact load condition is too deep for a gate's enable, which
+must settle before the clock falls, the gate opens on a wider condition taken from registers, and the
+register's own enable still decides. Synthesis gates the rest, for groups of at least 8 registers:
+a gate costs about one register's clock-pin energy a cycle and the area of three hold multiplexers,
+so a group of N bits enabled a share d of the cycles saves power while N (1 - d) > 1. Registers that
+keep their own enable behind a gate of the RTL can get an inferred gate of their own behind it.
+
+Never gated are the glitch-free and scan clock muxes, the reset and crossing-reset synchronizers,
+the crossings' synchronizers and Gray pointers, and the pacer loop, whose one-cycle budget leaves no
+room for a gate's enable.
+
+Each macro's gate stands beside the macro. A gate takes about 60 ps from its clock to the macro at
+SS, twice a tree buffer's delay, so it taps the clock tree two levels above the register leaf nearest
+the macro, and the macro is clocked with the registers around it. A register group's gate stands at
+the middle of its registers, and the clock tree builds its branch from there.
+
 Rate switch
 -----------
 
@@ -1197,13 +1248,20 @@ the runs (commit ef138b4), the cells take 10,348 um2 after the clock tree and ho
 placed cells), and cells, taps and macros fill 53.8% of a core of 227.29 x 140.40 um (31,911 um2)
 inside a die of 231.61 x 144.72 um (1.600:1). This outline replaces the planning figures above.
 
-The outline is now frozen at those figures. The die is 231.606 x 144.72 um, and the core spans x 2.16
-to 229.446 um and y 2.16 to 142.56 um, which is 4,209 sites of 0.054 um by 520 rows of 0.27 um.
-flow/config/floorplan.mk sets them as DIE_AREA and CORE_AREA, so the floorplan no longer derives the
-outline from the cell area at every build. A rebuild thus keeps the pins, the supply straps and the
-macro row where the delivered LEF and *Rajang-PCON integration notes* put them, and the utilization
-follows the cell area instead. Later RTL changes need a reason from a report, a review or a failing
-test.
+That outline held release 1.0. Clock gating in release 1.1 removed the hold multiplexers of the
+gated bits and most of the hold delay cells in front of scan inputs, so the cells, taps and macros
+took 16,238 um2 after the clock tree and hold repair, against 17,080 um2 before. The outline was
+derived again from that area by scripts/derive_outline.py: 16,238 / 0.54 = 30,070 um2 of core at
+1.6:1 with 2.16 um on each side, rounded to 4,088 sites of 0.054 um by 505 rows of 0.27 um. The die
+is now 225.072 x 140.67 um (31,661 um2, 1.600:1), and the core spans x 2.16 to 222.912 um and y 2.16
+to 138.51 um (30,100 um2). The south macro row needs 198.4 um with its channels and the west and
+east space, which the core's 220.75 um holds.
+
+flow/config/floorplan.mk sets the outline as DIE_AREA and CORE_AREA, so the floorplan does not derive
+it from the cell area at every build. A rebuild thus keeps the pins, the supply straps and the macro
+row where the delivered LEF and *Rajang-PCON integration notes* put them, and the utilization follows
+the cell area instead. Later RTL changes need a reason from a report, a review or a failing test,
+and the die may only shrink.
 
 .. list-table::
    :header-rows: 1
@@ -1286,12 +1344,62 @@ their estimates (55,314 against the 49,150 of the table under `Design overview`_
 11,889 cells against 6,500, the FRL receive 9,140 against 5,000, the register port 4,611 against
 3,000 and the two crossings 7,141 against 5,500, while the RS decoder has 7,345 against 14,000
 (record 02 gives the reasons). Second, the flow adds 8,166 cells, more than the 5,000 to 7,000
-planned, and most of them are hold delay cells. Of the 4,908 hold delay cells, 3,701 sit in front of
+planned, and most of them are hold delay cells. Of the 4,908 hold delay cells, 3,764 sit in front of
 scan inputs, 2,969 of them in the two crossing FIFOs, where a chain runs from one FIFO entry to the
 next and every entry has its own clock gate. 719 feed macro inputs and 425 functional paths. Repair
 buffers, the clock tree, port buffers and tie cells make up the rest, and repair removes about 430
 cells inside the units. ``python3 scripts/cell_kinds.py build/final/rajang_pcon.def
 build/synth/rajang_pcon.v`` gives these counts.
+
+Release 1.1 gates most register groups, so synthesis maps the held bits without hold multiplexers, and
+the chains no longer hop from gate to gate. The routed layout of record 07 (commit a196f04) has 53,418
+placed cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - synthesized netlist
+     - routed layout
+     - release 1.0 layout
+   * - logic in the units
+     - 32,045
+     - 31,438
+     - 39,988
+   * - flops
+     - 14,780
+     - 14,672 scan flops, 108 not scanned
+     - the same
+   * - clock gates
+     - 342
+     - 342
+     - 28
+   * - clock tree buffers
+     - 0
+     - 998
+     - 608
+   * - hold delay cells
+     - 0
+     - 3,068
+     - 4,908
+   * - repair buffers, gates remapped by repair
+     - 0
+     - 2,314
+     - 2,720
+   * - port buffers, tie cells, scan port gates and other top-level cells
+     - 25
+     - 478
+     - 470
+   * - placed cells
+     - 47,192
+     - 53,418
+     - 63,502
+
+Of the 3,068 hold delay cells, 888 stand in front of scan inputs, 293 feed macro inputs and 1,887 sit
+on functional paths, against 3,764, 719 and 425 in release 1.0. The ECO's hold margin rose from 5 to
+8 ps in this release, and the first layout of the gated RTL at the old margin had 2,570 hold delay
+cells in all.
 
 Macro placement
 ---------------
@@ -1458,9 +1566,20 @@ Scan
 Scan flops are the kit's SDFH cells, swapped in after the floorplan. Eight chains are stitched by
 placement, none of them crossing a clock domain, so no lockup latch is needed. Their lengths are as
 even as the domains allow. The glitch-free muxes' flops and gates and the reset synchronizers' flops
-are not scanned, and no chain ends on a synchronizer's first stage. Clock gates use the kit's ICG
-behind the ``clk_gate`` wrapper, with the test enable on scan_en. Macro inputs need about 60 ps of
+are not scanned, and no chain ends on a synchronizer's first stage. Macro inputs need about 60 ps of
 hold at FF, so the flow may use the kit's delay cells there.
+
+Every clock gate, written in the RTL or inferred by synthesis, has its test enable on scan_en, so in
+shift each gated group shifts whatever its functional enable reads. Synthesis ties the test enable
+of the gates it infers low, and the scan swap moves each of them to scan_en and stops if a gate is
+left off it. The glitch-free muxes' own gates are the exception, since the scan clock mux behind them
+bypasses them in shift. Inside a domain the chains take the flops of one clock gate together, at the
+middle of the gate's group, and then go by placement. Two neighbouring flops behind different gates
+see their clocks arrive apart, which costs hold delay cells in front of the second one's scan input,
+so the chains cross from one gate's group to another only 14 to 90 times each. In the routed layout
+of record 07 888 hold delay cells stand in front of scan inputs, 211 of them in the two crossing
+FIFOs, against 3,764 and 2,969 in release 1.0, where a chain went from one FIFO entry's gate to the
+next at nearly every flop.
 
 .. list-table::
    :header-rows: 1
@@ -1488,6 +1607,8 @@ hold at FF, so the flow may use the kit's delay cells there.
      - 1,546
 
 The figures are those of the placed design of the first full-size placement (14,721 scan flops).
+The layout of record 07 has 638 flops on chain 0, 2,460 or 2,461 on chains 1 to 4, 1,110 on chain 5
+and 1,541 and 1,542 on chains 6 and 7 (14,672 scan flops).
 The flow stitches the domains in this order and splits each domain's flops evenly. The longest chain
 sets the shift time, about 24.6 us at 100 MHz. scan_in[i] enters chain i
 through an AND2 with test_mode (``u_scan_in_and_<i>``), and scan_out[i] leaves through another

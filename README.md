@@ -20,51 +20,80 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is commit 52d5b94, signed off: `make signoff SIGNOFF_FLAGS="-j 12 --release"` from a
-clean checkout of it, with an empty HOME, rebuilt the layout to GDS and the views, passed every own
-script, and ended with SIGNOFF PASS under the release bars (30 checks passed in full, half and shift
-at SS, TT and FF, the die area goal, the committed views and the record among them; 98 minutes;
-record 06 in runs/). runs/signoff.csv comes from a record run of the sign-off command on a
-clean-checkout build of commit fb5b480, whose RTL, constraints, flow and views 52d5b94 keeps.
-The outline is frozen at the figures of RTL freeze, and the RTL changed after freeze only for the
-crossing resets and the clock mux (record 06 gives the reasons). The flow builds the routed layout, its GDS and the hand-off views in
-about 20 minutes, and the own scripts of `make signoff` take about 20 more before the sign-off
-command's run. The block is one flat level, so the sign-off timing is the flat timing.
+Release 1.1 (record 07 in runs/) gates the clocks of the macros and of most register groups, which
+takes the power on the sign-off workload from 68.4 to 45.9 mW, and shrinks the die to the outline
+derived again at 54% utilization. The figures below come from a record run of the sign-off command
+on a clean-checkout build of commit a196f04, whose RTL, constraints and flow this commit keeps, and
+from the own scripts of that run. The release run of this commit, `make signoff SIGNOFF_FLAGS="--release"` from a clean checkout
+with an empty HOME, is recorded in record 07 once it has run.
+
+Release 1.0 is commit 52d5b94 (record 06). A checkout of that commit still builds and signs off
+release 1.0 with its own outline and flow, since every figure and script it needs is in it.
+
+The flow builds the routed layout, its GDS and the hand-off views in about 20 minutes, and the own
+scripts of `make signoff` take about 15 more before the sign-off command's run. The block is one
+flat level, so the sign-off timing is the flat timing.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
+| power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power) | sign-off power, record 07 | met |
 | FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | testbench workload run, sign-off bench | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +95.1 ps (full, SS), +364.9 ps (half), +364.9 ps (shift); hold +6.6 ps (worst, FF) | sign-off slack, record 06 | met |
-| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 220.8 ps, dp 273.2 ps (full, SS); dp 260.7 ps (half) | scripts/clock_targets.tcl, record 06 layout | met |
-| skew at most 80 ps per domain, and per scan domain in shift | at most 24.0 ps (core_clk, scan_core_clk), frl_clk 15.9 ps | scripts/clock_targets.tcl, record 06 layout | met |
-| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 231.61 x 144.72 um (1.600:1, 33,518 um2), core 227.29 x 140.40 um | scripts/layout_targets.py, sign-off goals | met |
-| utilization 54% | 53.7% of 31,911 um2 | scripts/layout_targets.py, sign-off | met |
-| SLVT at most 32% of cells | 0.2% (148 of 63,417) | scripts/layout_targets.py | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +91.4 ps (full, SS), +378.0 ps (half), +378.0 ps (shift); hold +10.2 ps (worst, FF) | sign-off slack, record 07 | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 247.7 ps, dp 328.1 ps (full, SS); dp 313.7 ps (half) | scripts/clock_targets.tcl, record 07 layout | met |
+| skew at most 80 ps per domain, and per scan domain in shift | at most 27.0 ps (core_clk, scan_core_clk, macros included), frl_clk 11.1 ps, dp_clk 10.7 ps | scripts/clock_targets.tcl, record 07 layout | met |
+| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 225.07 x 140.67 um (1.600:1, 31,661 um2), core 220.75 x 136.35 um | scripts/layout_targets.py, sign-off goals | met |
+| utilization 54% | 54.2% of 30,100 um2 | scripts/layout_targets.py, sign-off | met |
+| SLVT at most 32% of cells | 0.2% (99 of 53,328) | scripts/layout_targets.py | met |
 | signals on M1 to M7 | M2 to M7 used, nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
-| static IR drop at most 3% per rail | 2.29% (16.0 mV), an estimate with the specification's macro power | sign-off ir, record 06 | met |
-| DRC with the kit's deck | 0 markers beyond the 32,497 of rules that stock blocks break, in 72 of 360 windows | sign-off drc, record 06 | met |
-| testbench coverage 90% of lines and branches | 98.8% lines, 98.3% branches | sign-off coverage, record 06 | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants, record 06 | met, two survivors |
-| timing models of each mode and corner within 5 ps of flat timing at every port | worst 2.94 ps (shift, SS, scan_in[6]) | make abstract_check, record 06 | met |
-| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4987 ns, dp 0.7987 ns (narrowest over SS and FF) | make mux_sdf, record 06 | met |
+| static IR drop at most 3% per rail | measured by the release run | sign-off ir | open until then |
+| DRC with the kit's deck | measured by the release run | sign-off drc | open until then |
+| testbench coverage 90% of lines and branches | 98.8% lines, 97.4% branches | sign-off coverage, record 07 | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants, record 07 | met, two survivors |
+| timing models of each mode and corner within 5 ps of flat timing at every port | worst 2.04 ps (shift, SS, scan_out[6]) | make abstract_check, record 07 layout | met |
+| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4979 ns, dp 0.7963 ns (narrowest over SS and FF) | make mux_sdf, record 07 layout | met |
 
-Power at full rate with the workload is 68.4 mW, of which 45.3 mW are the macros' (an estimate, because
-the macros' Liberty is typical only). Closed at this commit: the locked outline, the crossing resets
-and reset_bounce run, the token clock mux and its check with the layout's delays, every mode in the
-flow, the worst paths on record, the views of every mode and corner with their check, and the
-integration notes. Open: what the list below gives.
+power_mw is the sign-off command's figure for the final netlist with its parasitics on the
+workload run at full rate and the typical corner. It holds the cells' Liberty power, the macros'
+Liberty power (all of it on their clock pins) and the specification's macro power, which the limits
+add to each macro instance (5.0 mW a line buffer bank, 2.0 mW a codeword buffer, 1.5 mW the SDP
+ring, 25.5 mW in all). That added share does not follow the clock and cannot be gated. Record 07
+splits the figure by kind of cell for both releases (scripts/power_by_kind.py). Power and IR drop
+are estimates, because the macros' Liberty is typical only.
+
+Closed at this commit: power recovery by clock gating (macro gates, 52 register-group gates in the
+RTL, 255 inferred by synthesis), the gates' test enables on scan_en with the scan chains ordered by
+clock gate, the gated registers timed in shift, the outline derived again and frozen, the ECO's hold
+margin, the views and pictures of this layout, and the integration notes. Open: what the list below
+gives.
 
 ## Known weaknesses
 
-- Two mutants of the "all" draw survive the testbench. One leaves out the reset of a dp lane
-  scrambler, seen only in the logic of u_encoder.dp_underflow: the encoder sends zeros while
-  unlocked after a dp reset, and the event logic that would carry the flag to FLAGS is held in
-  reset by the same reset, so no run shows it at the ports. The other stops a deframer staging
-  entry taking a second word: islands are stored eight words at a time from a multiple of eight, so
-  a second word never lands on that entry. Both were tried and no test sees them; they stay listed.
-  Four runs (lane_lead, overload, underflow, mtp_counter) were added for the other four survivors
-  of record 05, and catch them.
+- Two mutants of the "all" draw survive the testbench, the same two kinds as in release 1.0. One
+  leaves out the reset of a dp lane scrambler, seen only in the logic of u_encoder.dp_underflow: the
+  encoder sends zeros while unlocked after a dp reset, and the event logic that would carry the flag
+  to FLAGS is held in reset by the same reset, so no run shows it at the ports. The other stops a
+  deframer staging entry taking a second word: islands are stored eight words at a time from a
+  multiple of eight, so a second word never lands on that entry. The testbench is held as released,
+  so both stay listed.
+- eqcheck gives no answer on the synthesized netlist against the RTL since synthesis infers clock
+  gates (make equiv_rtl, "no relation between the registers was found"), although small designs
+  with the same kinds of gates pass. make equiv therefore proves the placed netlist against the
+  synthesized one, and the RTL against the final netlist rests on the sign-off command's rtl and
+  equiv checks, where the rtl check still takes 18 compare points on 20,000 random cycles.
+- Synthesis cannot keep its inferred gates apart from the gates of the RTL, so 168 of its 255 gates
+  stand behind an RTL gate, and those registers see two gate delays in their clock path.
+- Several RTL gates open on a condition wider than their group's exact load, where the exact one is
+  too deep for a gate's enable: the RS decoder's beat, hold bank and read-out queue, the packer's
+  repacker (open for the whole of each line) and line header, and the encoder's assembly entries.
+  The registers' own enables still decide, so they save less than they could. The prefetch queue's
+  head word loads on the packer's pop, which is too late for a gate, and is left to synthesis.
+- The solver stages, the search results and the read-out's words in flight of the RS decoder loaded
+  every cycle in release 1.0 and are now clocked only in their stage's valid cycles, so their
+  contents differ from release 1.0 in cycles where nothing reads them.
+- The router counts 20 V1 cut spacing markers, pairs of supply cuts beside the flops with an
+  asynchronous set or reset, by the stricter V1 rule that the flow adds. The sign-off routing check
+  counts none, and the DRC deck's V1.S.4 is among the rules that stock blocks break.
 - Each crossing and register link is reset from both of its domains' pins. A bounded model check
   of the FIFO crossings (scratch harness, not part of the repository) passed 54 to 55 steps for
   safety and 50 to 51 for liveness with free clocks and pins; it is not a proof, and the links were
@@ -78,12 +107,9 @@ integration notes. Open: what the list below gives.
 - The clock mux check with the layout's delays allows 10 ps below half the faster tap's period,
   because the buffers' rise and fall delays already give about 2.5 ps of duty-cycle distortion on a
   steady clock. Pulses narrower than a cell's delay are filtered by the simulator.
-- In shift, the flow's timer leaves registers behind clock gates whose scan enable is held at 1
-  untimed; sign-off times them, and the model check and clock targets free scan_en for that reason.
-- The placed cell count is about 64,700, above the plan's 50,000, mostly in the deframer and the
-  crossings.
-- The DRC runs on a fifth of the die's 10 um windows. Two draws of windows (the default and seed 7)
-  found nothing beyond the stock rules.
+- The placed cell count is 53,418, above the plan's 50,000, mostly because the deframer, the FRL
+  receive and the crossings came out of synthesis above their estimates.
+- The DRC runs on a fifth of the die's 10 um windows.
 
 ## Building and testing
 
@@ -97,7 +123,7 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, every unit test, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the flow through placement, the floorplan check and its failing
-case, the equivalence check of the placed netlist and its failing case, and the sign-off
+case, the equivalence check of the placed netlist against the synthesized one and its failing case, and the sign-off
 command's early check of the placed design in all three modes. Single steps:
 
 | command | what it does |
@@ -105,8 +131,9 @@ command's early check of the placed design in all three modes. Single steps:
 | `make unit` | unit tests under tests/ |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage, into build/STAGE/ |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
-| `make equiv` | placed netlist against the RTL |
-| `make scan_shift`, `make scan_case` | scan shift through every chain; the same on a copy with one chain broken, which must fail |
+| `make equiv`, `make equiv_case` | placed netlist against the synthesized netlist; the same on a copy with one gate changed, which must fail |
+| `make equiv_rtl` | synthesized netlist against the RTL (no answer since synthesis infers clock gates, see Known weaknesses) |
+| `make scan_shift`, `make scan_case`, `make scan_gate_case` | scan shift through every chain; the same on a copy with one chain broken, and on a copy with one clock gate's test enable tied low, each of which must fail |
 | `make xprop`, `make xprop_case` | four-state reset simulation of the RTL and netlist; the same on a netlist copy whose dp reset input is cut, which must fail |
 | `make early` | sign-off's early check of the placed design |
 | `make cts`, `make route`, `make eco`, `make final`, `make views` | the rest of the flow, to GDS and the hand-off views |
