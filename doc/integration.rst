@@ -597,7 +597,7 @@ Power and IR drop
      - 31.3 mW, 25.5 mW of it the specification's figures
      - record 07
    * - static IR drop, worst rail
-     - measured by the release run, limit 3%
+     - 1.82% (12.8 mV), limit 3%
      - record 07
 
 Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every

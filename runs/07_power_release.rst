@@ -198,6 +198,29 @@ an asynchronous set or reset (reset synchronizers and glitch-free mux flops), wh
 rule counts. The sign-off routing check counts none, and the DRC deck's V1.S.4 is among the rules
 that stock blocks break too (37 markers of it in release 1.0's run).
 
+Worst paths
+-----------
+
+make worst_paths on the record run's layout (commit a196f04), one mode and corner a session:
+
+======  =================================  ===================================  ======  ======  =====
+slack   start                              end                                  levels  data    skew
+======  =================================  ===================================  ======  ======  =====
++87.1   u_deframer/u_timing/t_line_start   u_deframer/u_timing/meas_h_total     19      769.3   -58.4
++88.8   u_deframer/u_timing/t_line_start   u_deframer/u_timing/meas_h_total     20      768.4   -58.7
++91.9   u_deframer/u_timing/t_line_start   u_deframer/u_timing/line_total       19      762.2   -54.4
++95.4   u_rs_dec/rs_block_corrected        u_regs/rs_corrected_q                24      774.8   -57.4
++100.9  u_regs/rs_blocks_q                 u_regs/rs_blocks_q                   24      770.3   -59.1
+======  =================================  ===================================  ======  ======  =====
+
+These are setup at SS in full mode, in ps. The worst three end in the deframer's timing
+measurement, the other two are register block counters as in release 1.0, and on all five the
+capture clock arrives 54 to 59 ps before the launch clock (about 50 ps in release 1.0). None touches
+a macro: the macros' read paths kept their slack with the gate's delay. At half rate the worst paths are the FRL crossing's words
+(+371.7 ps against their 1,000 ps bound), and the worst hold at FF is +11.1 ps, on scan inputs
+between neighbouring flops of one gated group (31 to 35 ps of skew). Next to try on the setup paths:
+useful skew on the timing capture's gate, or a register stage in the line total's compare.
+
 Sign-off
 --------
 
@@ -260,5 +283,31 @@ because the macros' Liberty is typical only. The IR drop and the DRC are measure
 Release run
 ~~~~~~~~~~~
 
-The release run, ``make signoff SIGNOFF_FLAGS="--release"`` from a clean checkout of the commit that
-holds this record and runs/signoff.csv, with an empty HOME, follows on that commit.
+``make signoff SIGNOFF_FLAGS="-j 12 --release"`` then ran from a clean checkout of commit 1b9c29f
+(a196f04 with this record, runs/signoff.csv, the views and the documents) with an empty HOME, in 100
+minutes. The layout came out byte-equal to the record run's, every own script passed, and the
+sign-off command passed every check under the release bars, the committed views and the record among
+them:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 1597 s
+   PASS  crossings    18 of 18 items passed, 1779 s
+   PASS  slack        63 of 63 items passed, 1792 s
+   PASS  power        8 of 8 items passed, 2018 s
+   PASS  ir           2 of 2 items passed, 3425 s
+   PASS  bench        21 of 21 items passed, 3470 s
+   PASS  drc          3 of 3 items passed, 3486 s
+           note: 31477 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 3600 s
+   PASS  mutants      2 of 2 items passed, 3646 s
+   PASS  rtl          7 of 7 items passed, 3706 s
+   PASS  clocks       36 of 36 items passed, 3944 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rajang_pcon: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The static IR drop is 1.82% (12.8 mV) at the workload's 45.9 mW, against 2.29% at release 1.0. The
+DRC ran on 69 of the die's 345 windows. The rtl check rests 18 of 45,331 compare points on 20,000
+random cycles instead of a proof, as in release 1.0. Coverage is 98.8% of lines and 97.4% of
+branches, and the mutants are 28 of 30 and 20 of 20 with the same two survivors as the function run
+above. CI (``make ci``) was not run for this commit before it landed.

@@ -27,6 +27,7 @@ record, run                            commit            stage        WNS (ps)  
 06_closure_release, SIGNOFF PASS       52d5b94           sign-off     +95.1 sign-off      0       +6.6 sign-off       0         0     63,502, 53.7%
 07_power_release, first gated layout   before 1d22bf4    sign-off     +127.8 sign-off     0       +7.2 sign-off       0         18    53,051, 54.2%
 07_power_release, record run           a196f04           sign-off     +91.4 sign-off      0       +10.2 sign-off      0         20    53,418, 54.2%
+07_power_release, SIGNOFF PASS         1b9c29f           sign-off     +91.4 sign-off      0       +10.2 sign-off      0         0     53,418, 54.2%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first gated layout of record 07 was built before commit 1d22bf4, at an ECO hold margin of 5 ps.
@@ -44,6 +45,7 @@ record, run                          commit    full setup  half setup  shift    
 06_closure_release, record run       fb5b480   +95.1       +364.9      +364.9      +24.3       +7.0        +6.6
 07_power_release, first gated        -         +127.8      +402.5      +402.5      +21.5       +7.2        +7.2
 07_power_release, record run         a196f04   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
+07_power_release, SIGNOFF PASS       1b9c29f   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
 ===================================  ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell

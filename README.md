@@ -20,12 +20,15 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 (record 07 in runs/) gates the clocks of the macros and of most register groups, which
-takes the power on the sign-off workload from 68.4 to 45.9 mW, and shrinks the die to the outline
-derived again at 54% utilization. The figures below come from a record run of the sign-off command
-on a clean-checkout build of commit a196f04, whose RTL, constraints and flow this commit keeps, and
-from the own scripts of that run. The release run of this commit, `make signoff SIGNOFF_FLAGS="--release"` from a clean checkout
-with an empty HOME, is recorded in record 07 once it has run.
+Release 1.1 is commit 1b9c29f, signed off (record 07 in runs/). It gates the clocks of the macros
+and of most register groups, which takes the power on the sign-off workload from 68.4 to 45.9 mW, and
+shrinks the die to the outline derived again at 54% utilization. `make signoff SIGNOFF_FLAGS="-j 12
+--release"` from a clean checkout of it, with an empty HOME, rebuilt the layout to GDS and the views
+(byte-equal to the record run's), passed every own script, and ended with SIGNOFF PASS under the
+release bars (30 checks passed in full, half and shift at SS, TT and FF, the die area goal, the
+committed views and the record among them; 100 minutes). runs/signoff.csv comes from a record run of
+the sign-off command on a clean-checkout build of commit a196f04, whose RTL, constraints and flow
+1b9c29f keeps.
 
 Release 1.0 is commit 52d5b94 (record 06). A checkout of that commit still builds and signs off
 release 1.0 with its own outline and flow, since every figure and script it needs is in it.
@@ -46,10 +49,10 @@ flat level, so the sign-off timing is the flat timing.
 | SLVT at most 32% of cells | 0.2% (99 of 53,328) | scripts/layout_targets.py | met |
 | signals on M1 to M7 | M2 to M7 used, nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
-| static IR drop at most 3% per rail | measured by the release run | sign-off ir | open until then |
-| DRC with the kit's deck | measured by the release run | sign-off drc | open until then |
-| testbench coverage 90% of lines and branches | 98.8% lines, 97.4% branches | sign-off coverage, record 07 | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants, record 07 | met, two survivors |
+| static IR drop at most 3% per rail | 1.82% (12.8 mV), an estimate with the specification's macro power | sign-off ir, release run of 1b9c29f | met |
+| DRC with the kit's deck | 0 markers beyond the 31,477 of rules that stock blocks break, in 69 of 345 windows | sign-off drc, release run of 1b9c29f | met |
+| testbench coverage 90% of lines and branches | 98.8% lines, 97.4% branches | sign-off coverage, release run of 1b9c29f | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants, release run of 1b9c29f | met, two survivors |
 | timing models of each mode and corner within 5 ps of flat timing at every port | worst 2.04 ps (shift, SS, scan_out[6]) | make abstract_check, record 07 layout | met |
 | clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4979 ns, dp 0.7963 ns (narrowest over SS and FF) | make mux_sdf, record 07 layout | met |
 
