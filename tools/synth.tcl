@@ -33,6 +33,9 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_
 # The scan gates at the block edge drive nothing until the chains are stitched
 set_dont_touch [get_cells {u_scan_in_and_* u_scan_out_and_*}]
 
+# Both ties of each metal revision bit stay, the unused one too, for a metal-only change to move the net
+set_dont_touch [get_cells {u_regs/*/u_tie_*}]
+
 synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/synth_results.rpt
 report_estimate > $out_dir/synth_estimate.rpt

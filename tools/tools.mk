@@ -22,6 +22,8 @@ OPENROAD_TCL = $(OPENROAD) -exit -no_splash -threads $(THREADS) $(1)
 # Simulator
 SIM := poppy
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1
+# A parameter of the top module: $(1) is NAME=VALUE
+SIM_PARAMETER = -G$(1)
 
 # Equivalence
 EQUIV := eqcheck
