@@ -40,6 +40,7 @@
     "rtl/reg_event_sync.sv",
     "rtl/reg_snapshot.sv",
     "rtl/regs.sv",
+    "rtl/rev_tie.sv",
     "rtl/rs_dec.sv",
     "rtl/rs_readout.sv",
     "rtl/rs_search.sv",

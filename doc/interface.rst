@@ -296,6 +296,11 @@ Register map
      - RW
      - 0
      - interrupt enables
+   * - 0x014
+     - REVISION
+     - RO
+     - 0x00001200
+     - base-layer and metal revision
    * - 0x020
      - SLOT_RANGE
      - RW
@@ -526,6 +531,40 @@ Each bit is set by its event and cleared by writing 1 to it. Writing 0 leaves a 
      - RW
      - 0
      - bit i enables FLAGS bit i onto reg_irq
+
+0x014 REVISION
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 18 40
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - [31:16]
+     - reserved
+     - RO
+     - 0
+     - reads 0
+   * - [15:8]
+     - base
+     - RO
+     - 0x12
+     - base-layer release, major and minor digit (0x12 is release 1.2)
+   * - [7:0]
+     - metal
+     - RO
+     - 0
+     - metal revision of that base; 0 as the base layers are released
+
+REVISION tells software which masks the die was made from. The base field is set in the RTL for
+each base-layer release. Each bit of the metal field is wired to one of a pair of tie cells in the
+base layers, so that a metal-only change can set it without new base layers (see the integration
+notes, section Metal-only changes). A write to REVISION is refused, as for every read-only
+register.
 
 0x020 SLOT_RANGE
 ----------------

@@ -164,6 +164,18 @@ set_io_pin_constraint -pin_names [get_ports {reg_* core_clk_sel core_rst_n cfg_r
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
 
 # Tie cells, one for each load
+# The ties of the metal revision are kept in their pairs, the unloaded one too, so that a metal-only change
+# can move a bit's net to the other tie.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match $::env(REVISION_TIES) [inst_name $inst]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+if {$revision_ties != 2 * $::env(REVISION_BITS)} {
+    error "found $revision_ties metal revision ties, not two for each of $::env(REVISION_BITS) bits"
+}
 foreach master [lsort -unique [lmap inst [$block getInsts] { set name [[$inst getMaster] getName]; if {[string match TIE* $name]} { set name } else continue }]] {
     set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
     repair_tie_fanout $master/$port

@@ -84,6 +84,36 @@ place_clock_pins cfg_clk [expr {[lindex [domain_middle cfg] 0] / $dbu}]
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 check_constrained global_placement
 
+# Metal revision ties
+# The two ties of each bit stand side by side on the sites nearest the low one, held there through
+# legalization, so that a metal-only change moves the bit's net by a cell's width.
+set revision_pairs {}
+foreach low [$block getInsts] {
+    if {![string match $::env(REVISION_TIES) [inst_name $low]] || ![string match *u_tie_low [$low getName]]} continue
+    set high [$block findInst [string map {u_tie_low u_tie_high} [$low getName]]]
+    lassign [$low getLocation] x y
+    set best ""
+    foreach row [$block getRows] {
+        set distance [expr {abs([[$row getBBox] yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    set site_width [[$best getSite] getWidth]
+    set pair_width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $pair_width)}]
+    set x [expr {[$box xMin] + round(($x - [$box xMin]) / $site_width) * $site_width}]
+    foreach inst [list $low $high] {
+        $inst setOrient [$best getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    lappend revision_pairs $low $high
+}
+
 # Clock gates
 # A macro's gate stands beside the macro's clock pin, just outside the halo, so that only the gated clock
 # net is short and the gate hangs on the register tree beside the macro. A register group's gate goes to
@@ -153,7 +183,20 @@ foreach inst $mux_cells {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
+foreach inst $revision_pairs {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+foreach {low high} $revision_pairs {
+    set low_box [$low getBBox]
+    set high_box [$high getBBox]
+    set gap [expr {max([$high_box xMin] - [$low_box xMax], [$low_box xMin] - [$high_box xMax])}]
+    if {[$low_box yMin] != [$high_box yMin] || $gap > $::env(REVISION_TIE_GAP) * $dbu} {
+        error "the ties of [inst_name $low] are not side by side after legalization"
+    }
+}
+puts "Metal revision: [expr {[llength $revision_pairs] / 2}] tie pairs side by side"
 
 # Supplies of the placed cells
 foreach net {VDD VSS} {

@@ -5,7 +5,9 @@
 // changes, and is sent again whenever the link's crossing reset releases the register
 // side. Status comes back as event toggles, synchronized levels and snapshot copies of
 // counters.
-module regs (
+module regs #(
+  parameter logic [7:0] METAL_REVISION = 8'd0
+) (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        frl_clk,
@@ -81,6 +83,7 @@ module regs (
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_FLAGS = 16'h000C;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] ADDR_REVISION = 16'h0014;
   localparam logic [15:0] ADDR_SLOT_RANGE = 16'h0020;
   localparam logic [15:0] ADDR_SLOT_ALLOC = 16'h0024;
   localparam logic [15:0] ADDR_ALLOC_TRIGGER = 16'h0028;
@@ -102,6 +105,7 @@ module regs (
   localparam logic [15:0] ADDR_DP_MTPS = 16'h0070;
 
   localparam logic [31:0] ID_VALUE = 32'h50434F4E;
+  localparam logic [7:0] BASE_REVISION = 8'h12;
   localparam logic [2:0] CONTROL_RESET = 3'b100;
   localparam int FLAG_BITS = 11;
   localparam int CORE_GROUP_BITS = 97;
@@ -203,6 +207,17 @@ module regs (
   logic       dp_busy;
   logic [7:0] status;
 
+  // Metal revision, one tie pair a bit
+  logic [7:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_metal_revision
+    rev_tie #(
+      .VALUE(METAL_REVISION[bit_index])
+    ) u_bit (
+      .value(metal_revision[bit_index])
+    );
+  end
+
   // Access decode
   assign accept = reg_req & ~ack_q;
 
@@ -227,6 +242,11 @@ module regs (
       end
       ADDR_IRQ_ENABLE: begin
         read_data[FLAG_BITS-1:0] = irq_enable_q;
+      end
+      ADDR_REVISION: begin
+        addr_read_only = 1'b1;
+        read_data[15:8] = BASE_REVISION;
+        read_data[7:0] = metal_revision;
       end
       ADDR_SLOT_RANGE: begin
         read_data[5:0] = range_start_q;

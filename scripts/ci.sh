@@ -31,6 +31,7 @@ step() {
 function_lane() {
   step model python3 -m unittest discover -s tests/model -v
   step unit "$make_cmd" unit
+  step revision_case "$make_cmd" revision_case
   step signoff_function signoff run signoff/rajang_pcon.toml -j "$function_jobs" \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
@@ -53,7 +54,7 @@ flow_lane &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-steps=(model unit signoff_function flow check_floorplan check_floorplan_case equiv equiv_case signoff_early)
+steps=(model unit revision_case signoff_function flow check_floorplan check_floorplan_case equiv equiv_case signoff_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

@@ -59,3 +59,28 @@ gate_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
 	if [ $$passed != 0 ] || [ $$failed = 0 ]; then \
 		echo "gate_case: the bench passed on a netlist whose $(GATE_CASE_PORT) is cut"; exit 1; fi; \
 	echo "gate_case: every run failed on the netlist with $(GATE_CASE_PORT) cut"
+
+# REVISION read through the register port of the routed netlist, and the same read held to the other
+# metal revision, which must fail
+.PHONY: gate_revision gate_revision_case
+REVISION_DIR := $(GATE_DIR)/revision
+# the metal revision that the netlist must read
+METAL_REVISION ?= 0
+gate_revision: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+	$(call dft_netlist,$(REVISION_DIR),$(DFT_NETLIST))
+	@printf '%s\n' $(REVISION_DIR)/$(DESIGN).v $(REVISION_DIR)/cells.v $(MACRO_MODELS) tests/revision/tb_revision.sv \
+		> $(REVISION_DIR)/files.f
+	@timeout $(GATE_TIMEOUT) $(call SIM_RUN,$(REVISION_DIR)/files.f,tb_revision) $(SIM_NETLIST_FLAGS) \
+		+metal_revision=$(METAL_REVISION) > $(REVISION_DIR)/revision.log 2>&1 || { tail -5 $(REVISION_DIR)/revision.log; exit 1; }
+	@grep -E '^REVISION|^TEST' $(REVISION_DIR)/revision.log
+
+gate_revision_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+	$(call dft_netlist,$(REVISION_DIR)_case,$(DFT_NETLIST))
+	@printf '%s\n' $(REVISION_DIR)_case/$(DESIGN).v $(REVISION_DIR)_case/cells.v $(MACRO_MODELS) \
+		tests/revision/tb_revision.sv > $(REVISION_DIR)_case/files.f
+	@if timeout $(GATE_TIMEOUT) $(call SIM_RUN,$(REVISION_DIR)_case/files.f,tb_revision) $(SIM_NETLIST_FLAGS) \
+		+metal_revision=$$(( 1 - $(METAL_REVISION) )) > $(REVISION_DIR)_case/revision.log 2>&1; then \
+		echo "gate_revision_case: the netlist passed as metal revision $$(( 1 - $(METAL_REVISION) ))"; exit 1; fi
+	@grep -q '^ERROR REVISION' $(REVISION_DIR)_case/revision.log || \
+		{ tail -5 $(REVISION_DIR)_case/revision.log; echo "gate_revision_case: failed for another reason"; exit 1; }
+	@echo "gate_revision_case: the netlist failed as metal revision $$(( 1 - $(METAL_REVISION) ))"

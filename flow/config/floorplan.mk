@@ -31,3 +31,7 @@ export TAPCELL_DISTANCE := 25
 # Flops left out of scan: synchronizer first stages (the glitch-free mux and reset synchronizer flops
 # have an asynchronous set or reset and no scan twin)
 export SCAN_EXCLUDE := */stage1_q*
+
+# Both tie cells of each metal revision bit, which the tie repair leaves in place
+export REVISION_TIES := u_regs/gen_metal_revision*/u_tie_*
+export REVISION_BITS := 8

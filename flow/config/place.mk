@@ -17,3 +17,6 @@ export REPORT_PATHS := 20
 
 # Gate of each macro's clock, in place of the one-drive gate of the RTL wrapper
 export MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_L
+
+# Largest gap between the two ties of a metal revision bit after legalization, in um
+export REVISION_TIE_GAP := 0.54

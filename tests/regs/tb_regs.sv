@@ -1,13 +1,17 @@
 // Register block test: map, port timing, flags, crossings, stopped clocks and resets
 `timescale 1ns/1ps
 
-module tb_regs;
+module tb_regs #(
+  parameter logic [7:0] METAL_REVISION = 8'd0,
+  parameter logic [7:0] EXPECTED_METAL_REVISION = 8'd0
+);
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_FLAGS = 16'h000C;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] ADDR_REVISION = 16'h0014;
   localparam logic [15:0] ADDR_SLOT_RANGE = 16'h0020;
   localparam logic [15:0] ADDR_SLOT_ALLOC = 16'h0024;
   localparam logic [15:0] ADDR_ALLOC_TRIGGER = 16'h0028;
@@ -46,6 +50,7 @@ module tb_regs;
     '{ADDR_STATUS, 32'h0, 32'h0, 1'b1},
     '{ADDR_FLAGS, 32'h0, 32'h0, 1'b0},
     '{ADDR_IRQ_ENABLE, 32'h0, 32'h7FF, 1'b0},
+    '{ADDR_REVISION, {16'h0, 8'h12, EXPECTED_METAL_REVISION}, 32'h0, 1'b1},
     '{ADDR_SLOT_RANGE, 32'h0, 32'h3F3F, 1'b0},
     '{ADDR_SLOT_ALLOC, 32'h0, 32'h3FFF, 1'b0},
     '{ADDR_ALLOC_TRIGGER, 32'h0, 32'h0, 1'b0},
@@ -210,7 +215,9 @@ module tb_regs;
     .rst_sync_n(dp_link_dest_rst_n)
   );
 
-  regs u_dut (
+  regs #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_dut (
     .cfg_clk             (cfg_clk),
     .cfg_rst_n           (cfg_rst_n),
     .frl_clk             (frl_clk),
@@ -725,7 +732,7 @@ module tb_regs;
     check_destinations("after register writes");
 
     // Unmapped and misaligned addresses
-    bad_addresses = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0014, 16'h0018,
+    bad_addresses = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0016, 16'h0018,
                       16'h001C, 16'h0048, 16'h004C, 16'h0074, 16'h0078, 16'h0080, 16'h0100, 16'h1004,
                       16'h8000, 16'hFFFC, 16'hFFFF};
     foreach (bad_addresses[i]) begin
