@@ -24,6 +24,8 @@ SIM := poppy
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1
 # A parameter of the top module: $(1) is NAME=VALUE
 SIM_PARAMETER = -G$(1)
+# A macro defined for the sources: $(1) is NAME
+SIM_DEFINE = -D $(1)
 
 # Equivalence
 EQUIV := eqcheck
