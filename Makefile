@@ -336,3 +336,4 @@ include tests/tests.mk
 include tests/dft.mk
 include tests/mux_sdf.mk
 include tests/gate.mk
+include tests/xreset.mk

@@ -172,7 +172,9 @@ module frl_fifo (
     .bin    (wr_bin_at_rd)
   );
 
-  assign empty = rd_bin == wr_bin_at_rd;
+  // The crossing reads empty from the moment its reset asserts, so that the slot queue, which only the
+  // core reset clears, takes no entry at the edges where the pointers are cleared.
+  assign empty = (rd_bin == wr_bin_at_rd) || !rd_crossing_rst_n;
   assign head = storage[rd_bin[2:0]];
   assign head_sb_first = head[128];
 

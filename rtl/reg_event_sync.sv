@@ -42,7 +42,9 @@ module reg_event_sync #(
   );
 
   assign ready = ~(toggle_q ^ seen_sync);
-  assign fire = ready & (pending_q | dest_event);
+  // No flip while the link reset is asserted: the toggle is being cleared, so an event at that edge
+  // stays pending instead.
+  assign fire = ready & (pending_q | dest_event) & {WIDTH{dest_link_rst_n}};
 
   always_ff @(posedge dest_clk) begin
     if (!dest_link_rst_n) begin
