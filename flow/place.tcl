@@ -85,8 +85,28 @@ global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSIT
 check_constrained global_placement
 
 # Metal revision ties
-# The two ties of each bit stand side by side on the sites nearest the low one, held there through
-# legalization, so that a metal-only change moves the bit's net by a cell's width.
+# The two ties of each bit stand side by side on free sites nearest the low one, held there through
+# legalization, so that a metal-only change moves the bit's net by a cell's width. Sites that fixed cells
+# (taps, the clock muxes, pairs already placed) hold are skipped.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend held [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc span_is_free {y x width} {
+    if {![dict exists $::held $y]} {
+        return 1
+    }
+    foreach span [dict get $::held $y] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set revision_pairs {}
 foreach low [$block getInsts] {
     if {![string match $::env(REVISION_TIES) [inst_name $low]] || ![string match *u_tie_low [$low getName]]} continue
@@ -101,16 +121,27 @@ foreach low [$block getInsts] {
         }
     }
     set box [$best getBBox]
+    set row_y [$box yMin]
     set site_width [[$best getSite] getWidth]
     set pair_width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
     set x [expr {min(max($x, [$box xMin]), [$box xMax] - $pair_width)}]
     set x [expr {[$box xMin] + round(($x - [$box xMin]) / $site_width) * $site_width}]
+    for {set step 0} {$step < 1000} {incr step} {
+        set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+        set trial [expr {$x + $offset}]
+        if {$trial >= [$box xMin] && $trial + $pair_width <= [$box xMax] && [span_is_free $row_y $trial $pair_width]} break
+    }
+    if {$step == 1000} {
+        error "no free sites for the ties of [inst_name $low]"
+    }
+    set x $trial
     foreach inst [list $low $high] {
         $inst setOrient [$best getOrient]
-        $inst setLocation $x [$box yMin]
+        $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
         set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
+    dict lappend held $row_y [list $trial $x]
     lappend revision_pairs $low $high
 }
 
