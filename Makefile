@@ -48,11 +48,15 @@ INPUTS_floorplan := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_INPUTS) flow/config/floo
                     flow/scan_swap.tcl
 INPUTS_pdn := $(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/pdn.mk flow/pdn.tcl
 INPUTS_place := $(BUILD)/pdn/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/place.mk flow/place.tcl \
-                flow/scan_stitch.tcl
-INPUTS_cts := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/cts.tcl flow/cts_repair.tcl
-INPUTS_route := $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/route.tcl
-INPUTS_eco := $(BUILD)/route/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/eco.tcl
-INPUTS_final := $(BUILD)/eco/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/finish.mk flow/finish.tcl
+                flow/scan_stitch.tcl flow/spares.tcl flow/spare_check.tcl
+INPUTS_cts := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/cts.tcl flow/cts_repair.tcl \
+              flow/spare_check.tcl
+INPUTS_route := $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/route.tcl \
+                flow/spare_check.tcl
+INPUTS_eco := $(BUILD)/route/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/cts.mk flow/config/route.mk flow/eco.tcl \
+              flow/spare_check.tcl
+INPUTS_final := $(BUILD)/eco/$(DESIGN).odb $(LAYOUT_INPUTS) flow/config/finish.mk flow/finish.tcl \
+                flow/spare_check.tcl
 
 VERSION_synth := $(SYNTH) --version
 VERSION_floorplan := $(LAYOUT) --version
@@ -336,4 +340,5 @@ include tests/tests.mk
 include tests/dft.mk
 include tests/mux_sdf.mk
 include tests/gate.mk
+include flow/spares.mk
 include tests/xreset.mk

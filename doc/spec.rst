@@ -884,6 +884,14 @@ register, levels (frl_locked, timing_match and the two clock selects) through sy
 counters and measured values by a snapshot handshake that the cfg side repeats continuously. A read
 returns the latest copy at once.
 
+REVISION (0x014) gives the base-layer release (0x12 for release 1.2) and an 8-bit metal revision.
+The base field is a constant of the RTL. Each metal bit is the output of a wrapper, rev_tie, that
+holds a high and a low tie cell side by side, and the RTL parameter METAL_REVISION selects which of
+the two drives the bit's net. Synthesis keeps the wrapper as a module of its own with both cells
+fixed, so the constant does not fold into the read multiplexer, and the floorplan's tie repair
+leaves both cells in place. A metal-only change moves a bit's net from one tie to the other, which
+costs a short wire on the lowest layers (see `Metal-only changes`_).
+
 
 Clock and reset structure
 =========================
@@ -1559,6 +1567,156 @@ edge, so the banks get M5 straps at a closer pitch than the logic, with M8 strap
 The logic's power
 comes from the workload run's activity on the routed netlist. The aim is half of the limit, about
 10 mV, in the first routed database, and keep the rest for the measured logic power.
+
+Spare cells
+-----------
+
+The base layers hold clusters of unconnected spare cells, so that a logic fix found after the masks
+are made can be wired on metal alone. A cluster has one cell of each kind below and its own two tie
+cells. Every input is tied to one of the two ties and every output is left open. Spare gates and ties
+carry dont_touch, so that repair and sizing leave them, while the spare flops are left free, because a
+fixed flop stops the clock tree builder. The flops' clock inputs are tied low, so they join no tree,
+and the spare scan flops join no chain. Every spare instance is named
+``spare_<column>_<row>_<kind>`` and its tie nets ``spare_<column>_<row>_low`` and ``_high``, and the
+project's scripts count spares apart by that prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - kind
+     - cell (LVT)
+     - inputs
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - low
+   * - inv1, inv4
+     - INVx1, INVx4
+     - low
+   * - buf2, buf4
+     - BUFx2, BUFx4
+     - low
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - low
+   * - xor2, xnor2
+     - XOR2x1, XNOR2x1
+     - low
+   * - scan_flop
+     - SDFHx1
+     - CLK, D, SE and SI low
+   * - flop
+     - DFFHQNx1
+     - CLK and D low
+   * - reset_flop
+     - DFFASRHQNx1
+     - CLK, D and RESETN low, SETN high
+   * - tie_low, tie_high
+     - TIELOx1, TIEHIx1
+     -
+
+The gates are the kit's smallest drives that the flow does not bar, in the LVT flavour that the
+logic uses, plus a stronger inverter and buffer for a fix that drives a long net. The flops are the
+design's own three kinds. SETN of the reset flop is tied high because with both inputs low the flop
+would be held in set and reset at once, and RESETN low holds it in reset. A cluster takes 2.19 um2
+in three rows of about 3 um.
+
+The clusters stand on a grid of 8 columns by 5 rows over the core, one cluster at the middle of
+each tile. They are placed after the timing-driven global placement and then legalized with the
+other cells. A middle that falls inside a macro or its halo moves west, east or north until the
+cluster clears the halo by 1 um, whichever move is shortest. Where that move lands within half a
+tile of a cluster already placed, the tile is left to that cluster. This happens to the three tiles
+of column 4 in rows 0 to 2, which lie almost wholly under the line buffer's second and third banks,
+so that their clusters would stand 11 um from those of column 3 in the same channel.
+
+The count follows from the target of about 1% of the placed cells. Release 1.1 has 53,418, so about
+534 spare cells or 36 clusters of 15. The grid of 8 x 5 is the nearest that suits the core's 1.6:1,
+and it gives 37 clusters and 555 cells (1.0%) in 81 um2, which raises utilization by 0.3 points. The
+figures below are for the core of 220.75 x 136.35 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - tile (pitch of the grid)
+     - 27.59 x 27.27 um
+   * - clusters, spare cells
+     - 37, 555
+   * - register to nearest spare of each kind
+     - at most 20.9 um
+   * - delay that a hung spare flop adds, dp_clk and core_clk
+     - at most 15 ps
+   * - delay that a hung spare flop adds, frl_clk and cfg_clk
+     - at most 20 ps
+
+Register reach. A register inside a tile is at most half the tile's diagonal from the tile's middle,
+0.5 x (27.59^2 + 27.27^2)^0.5 = 19.4 um, and the cells of a cluster stand up to 1.5 um from its
+middle, so every register must have a spare of every kind within 20.9 um. Distances are straight
+lines between cell centres, and the wire of a fix can be up to 1.41 times longer. A cluster moved
+out of a macro's halo still serves its tile, since a tile's registers lie beside the macro, and a
+tile left to its neighbour has its few registers in that neighbour's reach.
+
+Leaf reach. A spare flop that a fix uses is hung on the nearest ungated leaf of its domain, that is a
+clock net which drives register clock pins directly and whose path from the domain's scan clock mux
+passes no clock gate. A metal change cannot rebalance the tree, so the flop's clock pin (0.46 fF)
+and its branch of M4 (0.19 fF and 20.3 ohm per um, routed up to 1.41 times the distance d) load the
+leaf buffer and delay every register on that leaf. With the buffer's delay per load k at SS, the
+spare flop's own clock comes later by::
+
+   t = k (0.46 + 0.27 d) + 0.0287 d (0.134 d + 0.46) ps
+
+where the second term is the branch's own delay. k is 1.35 ps per fF for BUFx4, the weakest tree
+buffer, 0.89 for BUFx6f, 0.69 for BUFx8 and 0.46 for BUFx12f (slow Liberty, steepest of rise and
+fall). A change may hang all three flops of one cluster on one leaf, so one flop may take a third of
+its domain's headroom, rounded down to 5 ps. The headroom is the smaller of the insertion and skew
+margins of the layout with its spares, at full rate and SS (release 1.2 before the record run: frl
+insertion 246.6 ps and skew 14.0 ps, core skew 29.3 ps, dp insertion 302.5 ps and skew 11.4 ps, cfg
+skew 8.8 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 14 14
+
+   * - domain
+     - headroom (full, SS)
+     - budget
+     - d, BUFx4 leaf
+     - d, BUFx12f leaf
+   * - dp_clk
+     - 47.5 ps under the 350 ps insertion limit
+     - 15 ps
+     - 29.3 um
+     - 46.7 um
+   * - frl_clk
+     - 66.0 ps under the 80 ps skew limit
+     - 20 ps
+     - 37.2 um
+     - 56.1 um
+   * - core_clk
+     - 50.7 ps under the 80 ps skew limit
+     - 15 ps
+     - 29.3 um
+     - 46.7 um
+   * - cfg_clk
+     - 71.2 ps under the 80 ps skew limit
+     - 20 ps
+     - 37.2 um
+     - 56.1 um
+
+Every cluster that serves a domain, that is the nearest cluster of at least one of its registers,
+must have an ungated leaf of that domain whose t stays within the budget. Within the distance of
+the BUFx4 column any ungated leaf will do, and a leaf of a stronger buffer may lie farther away.
+
+Checks. Every layout stage counts the spares at its end against the count that placement records in
+the database and stops if one is lost, if an input has left its cluster's ties or if an output
+drives a net. ``make spare_reach`` measures both reaches on the final layout and fails beyond the
+bounds above, and ``make spare_reach_case`` must see it fail on a copy without one cluster. The
+floorplan check counts the spare scan flops apart from the eight chains and must fail on a copy
+with one of them stitched into a chain (``make check_floorplan_spare_case``). The layout targets
+hold the spares to 0.8 to 1.5% of the placed cells and give the placed cells with and without them,
+their area and their leakage at TT in the state their ties hold.
 
 Scan
 ----

@@ -90,4 +90,5 @@ dict for {gate root} $macro_clocks {
         [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+source $::env(FLOW_DIR)/spare_check.tcl
 write_db $::env(STAGE_DIR)/tree.odb

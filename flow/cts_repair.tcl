@@ -21,4 +21,5 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_clock_trees repaired
 report_stage_timing
+source $::env(FLOW_DIR)/spare_check.tcl
 write_stage

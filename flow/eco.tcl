@@ -22,6 +22,7 @@ global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::env(STAGE_DIR)/grid_$net.rpt
 }
+source $::env(FLOW_DIR)/spare_check.tcl
 write_stage
 
 extract_for_timing

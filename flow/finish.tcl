@@ -12,6 +12,7 @@ foreach net {VDD VSS} {
 }
 puts "Router violations: [router_violations $::env(STAGE_DIR)/route_drc.rpt]"
 puts "Wiring faults: [wiring_faults]"
+source $::env(FLOW_DIR)/spare_check.tcl
 write_stage
 
 # Netlist without the cells that carry no logic

@@ -84,6 +84,8 @@ place_clock_pins cfg_clk [expr {[lindex [domain_middle cfg] 0] / $dbu}]
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 check_constrained global_placement
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # Metal revision ties
 # The two ties of each bit stand side by side on free sites nearest the low one, held there through
 # legalization, so that a metal-only change moves the bit's net by a cell's width. Sites that fixed cells
@@ -237,6 +239,7 @@ foreach net {VDD VSS} {
 # Placed timing
 estimate_parasitics -placement
 report_stage_timing
+source $::env(FLOW_DIR)/spare_check.tcl
 write_stage
 
 # Netlist for the equivalence check, without the physical-only taps

@@ -44,6 +44,7 @@ global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::env(STAGE_DIR)/grid_$net.rpt
 }
+source $::env(FLOW_DIR)/spare_check.tcl
 write_stage
 
 # Timing on extracted wires

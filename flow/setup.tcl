@@ -103,6 +103,8 @@ proc scan_enable_at_flops {mode} {
     unset_case_analysis [get_ports scan_en]
     set enables {}
     foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        # spare flops have their scan enable tied low
+        if {[string match spare_* [get_name $cell]]} continue
         foreach pin [get_pins -of_objects $cell] {
             if {[get_property $pin lib_pin_name] eq "SE"} {
                 lappend enables $pin

@@ -18,7 +18,8 @@ ADDED = [
     ("gates remapped by repair", ("remap",)),
 ]
 KINDS = ["fill", "taps", "macros"] + [kind for kind, _ in ADDED] + \
-        ["tie cells", "scan flops", "other flops", "clock gates", "logic in units", "other top-level cells"]
+        ["tie cells", "scan flops", "other flops", "clock gates", "logic in units", "other top-level cells",
+         "spare cells"]
 
 
 def master_kind(master):
@@ -44,6 +45,8 @@ def kind_of(name, master):
     kind = master_kind(master)
     if kind in ("fill", "taps", "macros"):
         return kind
+    if name.startswith("spare_"):
+        return "spare cells"
     if "/" not in name:
         for added, prefixes in ADDED:
             if name.startswith(prefixes):
@@ -143,7 +146,7 @@ def count(cells):
     for name, master in cells:
         kind = kind_of(name, master)
         kinds[kind] += 1
-        if kind not in ("fill", "taps", "macros"):
+        if kind not in ("fill", "taps", "macros", "spare cells"):
             units[unit_of(name)] += 1
     return kinds, units
 
@@ -161,6 +164,8 @@ def main():
     placed = sum(n for kind, n in placed_kinds.items() if kind not in ("fill", "taps", "macros"))
     synthesized = sum(n for kind, n in synth_kinds.items() if kind not in ("fill", "taps", "macros"))
     print(f"{'placed cells':28} {synthesized:8,} {placed:8,}  (no fill, taps or macros)")
+    spares = placed_kinds["spare cells"]
+    print(f"{'placed cells, no spares':28} {synthesized:8,} {placed - spares:8,}")
 
     print()
     print(f"{'unit':28} {'netlist':>8} {'layout':>8}")

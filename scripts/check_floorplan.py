@@ -228,7 +228,10 @@ def main():
           f"{LAYERS[0]} to {LAYERS[1]}" + (f": {layer_faults[:3]}" if layer_faults else ""))
 
     # Scan chains
-    flops = {inst.getName(): inst for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+    # Spare scan flops stay off the chains, with their scan input on a tie of their cluster
+    scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+    flops = {inst.getName(): inst for inst in scan_flops if not inst.getName().startswith("spare_")}
+    spare_flops = [inst for inst in scan_flops if inst.getName().startswith("spare_")]
     domains = {name: clock_domain(inst.findITerm("CLK").getNet()) for name, inst in flops.items()}
     first_stage = config.get("SCAN_EXCLUDE", "*/stage1_q*").split()
     chain_faults = []
@@ -268,6 +271,11 @@ def main():
     missing = set(flops) - visited
     if missing:
         chain_faults.append(f"{len(missing)} scan flops on no chain")
+    spare_faults = []
+    for inst in spare_flops:
+        scan_input = inst.findITerm("SI").getNet()
+        if inst.getName() in visited or scan_input is None or not scan_input.getName().startswith("spare_"):
+            spare_faults.append(plain(inst.getName()))
 
     # Lengths as even as the domains allow: the longest chain no longer than the best split gives
     counts = {}
@@ -284,6 +292,9 @@ def main():
     summary = ", ".join(f"{index}:{domain}:{length}" for index, domain, length in lengths)
     check("scan chains", not chain_faults and len(lengths) == SCAN_CHAINS,
           f"{len(lengths)} chains ({summary})" + (f": {chain_faults[:4]}" if chain_faults else ""))
+    check("spare scan flops", not spare_faults,
+          f"{len(spare_flops)} spare scan flops apart"
+          + (f", on a chain or off their cluster's ties: {spare_faults[:4]}" if spare_faults else ", none on a chain"))
 
     # Clock pins above their domains
     pin_faults = []

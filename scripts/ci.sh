@@ -32,6 +32,7 @@ function_lane() {
   step model python3 -m unittest discover -s tests/model -v
   step unit "$make_cmd" unit
   step revision_case "$make_cmd" revision_case
+  step xreset_case "$make_cmd" xreset_case
   step signoff_function signoff run signoff/rajang_pcon.toml -j "$function_jobs" \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
@@ -41,6 +42,7 @@ flow_lane() {
   step flow "$make_cmd" place THREADS="$flow_threads"
   step check_floorplan "$make_cmd" check_floorplan THREADS="$flow_threads"
   step check_floorplan_case "$make_cmd" check_floorplan_case THREADS="$flow_threads"
+  step check_floorplan_spare_case "$make_cmd" check_floorplan_spare_case THREADS="$flow_threads"
   step equiv "$make_cmd" equiv THREADS="$flow_threads"
   step equiv_case "$make_cmd" equiv_case THREADS="$flow_threads"
   step signoff_early signoff run signoff/rajang_pcon.toml -j "$flow_threads" --early build/place/rajang_pcon.def \
@@ -54,7 +56,8 @@ flow_lane &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-steps=(model unit revision_case signoff_function flow check_floorplan check_floorplan_case equiv equiv_case signoff_early)
+steps=(model unit revision_case xreset_case signoff_function flow check_floorplan check_floorplan_case
+       check_floorplan_spare_case equiv equiv_case signoff_early)
 passed=0
 failures=()
 for name in "${steps[@]}"; do

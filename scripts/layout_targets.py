@@ -1,9 +1,13 @@
-"""Holds a final rajang_pcon layout to the specification's utilization, outline, SLVT share and pin sides.
+"""Holds a final rajang_pcon layout to the specification's utilization, outline, SLVT share, spare
+cells and pin sides.
 
 Run by the layout tool's Python: layout_targets.py FINAL.def. Prints one line per target and exits 1
 if any is missed.
 """
+import gzip
+import itertools
 import os
+import re
 import sys
 
 from openroad import Design, Tech
@@ -15,6 +19,8 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 SLVT_MAX_PCT = 32.0
 EDGE_TOLERANCE_UM = 0.5
+SPARE_MIN_PCT = 0.8
+SPARE_MAX_PCT = 1.5
 
 results = []
 
@@ -22,6 +28,67 @@ results = []
 def check(name, ok, detail):
     results.append(ok)
     print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+
+
+def liberty_cells(files, names):
+    """Leakage states of the named cells from Liberty files: {cell: [(pW, condition), ...]}."""
+    states = {}
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"?1(\w)W', text)
+        scale = {"p": 1.0, "n": 1e3, "u": 1e6}[unit.group(1)] if unit else 1.0
+        for name in names:
+            start = text.find(f"cell ({name})")
+            if start < 0:
+                continue
+            end = text.find("\n  cell (", start + 1)
+            body = text[start:end if end > 0 else len(text)]
+            states[name] = [(float(value) * scale, when) for value, when, pin in re.findall(
+                r'leakage_power \(\) \{\s*value : ([-\d.eE+]+);\s*when : "([^"]+)";\s*related_pg_pin : (\w+);', body)
+                if pin == "VDD"]
+    return states
+
+
+def leakage(states, tied):
+    """Mean leakage of the states that the tied inputs allow; pins left free may take either value."""
+    allowed = []
+    for value, when in states:
+        expression = re.sub(r"!", " not ", when.replace("*", " and ").replace("+", " or "))
+        pins = sorted(set(re.findall(r"\b(?!and\b|or\b|not\b)[A-Za-z_]\w*", expression)))
+        free = [pin for pin in pins if pin not in tied]
+        for values in itertools.product((0, 1), repeat=len(free)):
+            if eval(expression, {}, {**tied, **dict(zip(free, values))}):
+                allowed.append(value)
+                break
+    chosen = allowed or [value for value, _ in states]
+    return sum(chosen) / len(chosen)
+
+
+def spare_figures(block, dbu):
+    """Spare cells: count, area in um2 and leakage in uW at the typical corner, in the state their ties hold."""
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    masters = sorted({inst.getMaster().getName() for inst in spares})
+    states = liberty_cells(os.environ["TC_LIB_FILES"].split(), masters) if spares else {}
+    missing = [name for name in masters if not states.get(name)]
+    if missing:
+        sys.exit(f"no leakage in the typical Liberty for {missing}")
+    area = 0.0
+    power = 0.0
+    for inst in spares:
+        master = inst.getMaster()
+        area += master.getWidth() * master.getHeight() / dbu / dbu
+        tied = {}
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.isOutputSignal() or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            drivers = [other.getInst().getMaster().getName() for other in net.getITerms() if other.isOutputSignal()]
+            if drivers and drivers[0].startswith("TIE"):
+                tied[iterm.getMTerm().getName()] = int(drivers[0].startswith("TIEHI"))
+        power += leakage(states[master.getName()], tied)
+    return len(spares), area, power * 1e-6
 
 
 def main():
@@ -37,15 +104,27 @@ def main():
     die = block.getDieArea()
 
     # Cells, taps and macros over the core; fillers carry no logic and are left out
+    # Spare cells count in the area, and apart in the cells and the SLVT share. Placed cells are every
+    # cell but fill, taps and macros, ties included.
     area = 0.0
     cells = 0
     slvt = 0
+    spare_cells = 0
+    spare_core = 0
+    placed = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() == "CORE_SPACER":
             continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
+        spare = inst.getName().startswith("spare_")
+        if not master.isBlock() and not master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            placed += 1
+            spare_cells += spare
         if master.isBlock() or master.getType() != "CORE":
+            continue
+        if spare:
+            spare_core += 1
             continue
         cells += 1
         if master.getName().endswith("_SL"):
@@ -61,7 +140,16 @@ def main():
 
     share = 100.0 * slvt / cells if cells else 100.0
     check("SLVT share", cells > 0 and share <= SLVT_MAX_PCT,
-          f"{slvt} of {cells} cells, {share:.1f}% (at most {SLVT_MAX_PCT:.0f}%)")
+          f"{slvt} of {cells} cells without spares, {share:.1f}% (at most {SLVT_MAX_PCT:.0f}%), "
+          f"{100.0 * slvt / (cells + spare_core) if cells else 0.0:.1f}% of {cells + spare_core} with spares")
+
+    # Spares of about 1% of the placed cells (no fill, taps or macros)
+    spares, spare_area, spare_leakage = spare_figures(block, dbu)
+    spare_share = 100.0 * spares / placed if placed else 0.0
+    check("spare cells", SPARE_MIN_PCT <= spare_share <= SPARE_MAX_PCT,
+          f"{spares} of {placed} placed cells, {spare_share:.2f}% ({SPARE_MIN_PCT} to {SPARE_MAX_PCT}%), "
+          f"{placed - spare_cells} placed cells without them; {spare_area:.1f} um2 "
+          f"({100.0 * spare_area / core_area:.2f}% of the core), leakage {spare_leakage:.3f} uW at TT in their tied state")
 
     # FRL receive on the west edge, DP transmit on the east edge, everything else on the north edge
     faults = []

@@ -14,7 +14,7 @@ import tomllib
 from cell_kinds import UNITS, kind_of, unit_of
 
 ROWS = ["flops", "clock tree buffers", "clock gates", "hold delay cells", "repair buffers", "port buffers",
-        "tie cells", "other top-level cells"]
+        "tie cells", "other top-level cells", "spare cells"]
 
 
 def row_of(name, master):

@@ -35,6 +35,9 @@ targets_lane() {
   step targets $lane_make targets THREADS=4
   step targets_cases $lane_make targets_cases THREADS=4
   step worst_paths $lane_make worst_paths THREADS=4
+  step spare_reach $lane_make spare_reach THREADS=4
+  step spare_reach_case $lane_make spare_reach_case THREADS=4
+  step spare_check_case $lane_make spare_check_case THREADS=4
 }
 models_lane() {
   step abstract_check $lane_make abstract_check THREADS=4
@@ -48,6 +51,9 @@ netlist_lane() {
   step xprop_case $lane_make xprop_case DFT_STAGE=final
   step gate_bench $lane_make gate_bench DFT_STAGE=final
   step gate_case $lane_make gate_case DFT_STAGE=final
+  step gate_revision $lane_make gate_revision DFT_STAGE=final
+  step gate_revision_case $lane_make gate_revision_case DFT_STAGE=final
+  step xreset_gate $lane_make xreset_gate
 }
 mux_lane() {
   step mux_sdf $lane_make mux_sdf THREADS=4
@@ -58,8 +64,8 @@ models_lane &
 netlist_lane &
 mux_lane &
 wait
-steps+=(targets targets_cases worst_paths abstract_check abstract_check_case scan_shift scan_case scan_gate_case xprop xprop_case
-        gate_bench gate_case mux_sdf mux_sdf_case)
+steps+=(targets targets_cases worst_paths spare_reach spare_reach_case spare_check_case abstract_check abstract_check_case scan_shift scan_case scan_gate_case xprop xprop_case
+        gate_bench gate_case gate_revision gate_revision_case xreset_gate mux_sdf mux_sdf_case)
 
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv
 step signoff signoff run signoff/rajang_pcon.toml -j 8 ${SIGNOFF_FLAGS:-}

@@ -122,8 +122,10 @@ def main():
         arguments += [f"+scan_length_{chain}={length}", f"+scan_invert_{chain}={inversions % 2}"]
         on_chains += flops
 
-    scan_flops = sum(1 for cell, _ in instances.values() if FLOPS.match(cell))
-    print(f"{on_chains} of {scan_flops} scan flops on the chains")
+    # Spare scan flops stand apart, off every chain
+    scan_flops = sum(1 for name, (cell, _) in instances.items() if FLOPS.match(cell) and not name.startswith("spare_"))
+    spare_flops = sum(1 for name, (cell, _) in instances.items() if FLOPS.match(cell) and name.startswith("spare_"))
+    print(f"{on_chains} of {scan_flops} scan flops on the chains, {spare_flops} spare scan flops apart")
     with open(output, "w") as target:
         target.write("\n".join(arguments) + "\n")
 

@@ -103,10 +103,17 @@ gives.
   not modelled. The directed run reset_bounce passes, but it passed on the earlier handshake too,
   whose double-reset fault only that model check showed, so the run alone would not catch a
   regression of this kind.
-- A crossing reset asserts at once, while the logic that only its domain's own reset clears (the FRL
-  slot queue, the register block's flags) may still run, so for one cycle that logic can take a
-  pointer or flag on its way to the reset value. This was found by reading the RTL and is neither
-  modelled nor tested.
+- A crossing reset asserts at once, while the logic that only its domain's own reset clears keeps
+  running. Release 1.1 listed this from reading the RTL. The directed test of release 1.2
+  (tests/xreset, `make xreset` on the RTL and `make xreset_gate` on the routed netlist) pulses each
+  domain's reset pin alone at the phases that matter and showed two faults, both fixed in the RTL
+  of release 1.2: the FRL slot queue took the head entry at the core edge where the crossing reset
+  cleared the pointers, and a cfg reset falling in the last frl_clk period before an event lost
+  that event's flag. Three cases remain untested and were judged harmless from the RTL: a
+  configuration link can still take the snapshot in flight at the first edge of its reset, a status
+  snapshot can copy one completed round, and the FRL overflow flag at the first frl edge of a core
+  reset is computed from the old fill level, which matters only while the crossing already
+  overflows. The test reached slot queue levels 0 to 5 at the reset, not the highest level, 6.
 - The clock mux check with the layout's delays allows 10 ps below half the faster tap's period,
   because the buffers' rise and fall delays already give about 2.5 ps of duty-cycle distortion on a
   steady clock. Pulses narrower than a cell's delay are filtered by the simulator.
