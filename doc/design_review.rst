@@ -7,6 +7,7 @@ They worked concrete cases through it and recomputed its budgets, and reported o
 show with a failing case. Findings DR1 to DR14 came from that review. A second review of the plan
 later worked four more cases, R2-1 to R2-4, all of which held for the plan as it then stood. The plan
 for power recovery in release 1.1 was reviewed the same way, and its four findings are PR1 to PR4.
+The plan for the base of metal-only changes in release 1.2 gave ER1 to ER5.
 Every fix below is in the specification, and each row names the test or run that covers it.
 
 .. list-table::
@@ -184,3 +185,46 @@ Every fix below is in the specification, and each row names the test or run that
      - Each macro's gate stands beside the macro and the gate is hung on the register tree. Its
        delay is budgeted in the hold and read paths at the macro.
      - power per macro and macro clock latency in record 07, sign-off slack and clock_tree
+   * - ER1
+     - Spares kept out of repair by a fixed attribute include the spare flops, and a fixed flop stops
+       the clock tree builder. A spare scan flop left off the chains fails the floorplan check, which
+       wants every scan flop on one of the eight chains.
+     - serious
+     - Only spare gates and ties are fixed. Spare flops are left free with their clock tied low, and
+       the scan, chain-length and cell-count scripts count spare_* apart by name.
+     - the clock tree stage of the release build (every stage counts the spares, make
+       spare_check_case), make check_floorplan and check_floorplan_spare_case, make scan_shift
+   * - ER2
+     - A plain parameter is a constant that synthesis folds into the read multiplexer, so no tie cell
+       per bit exists, and the tie repair deletes the unloaded tie of each pair.
+     - serious
+     - Each metal revision bit is a pair of ties in rev_tie, kept as a module with both cells fixed in
+       synthesis and left alone by the tie repair. The parameter selects the tie on the bit's net.
+     - tests/regs and make revision_case, make gate_revision and gate_revision_case on the routed
+       netlist, the rehearsal's metal change (revision 1) through the frozen and equiv checks
+   * - ER3
+     - If the directed test confirms that a crossing reset lets the FRL slot queue or the register
+       flags take a pointer or flag for one cycle, the plan kept it as a listed miss in new base
+       layers.
+     - serious
+     - A confirmed fault is fixed in the RTL of release 1.2 and its test stays. The test found two,
+       both fixed (see the specification, section Resets).
+     - tests/xreset on the RTL (make xreset, part of make unit) and on the routed netlist (make
+       xreset_gate), make xreset_case
+   * - ER4
+     - About 60% of the flops hang on gated leaves, so the leaf nearest a cluster is usually gated,
+       and a fix register there would be clocked only when an unrelated group's enable opens. Its
+       load cannot be rebalanced on metal, and dp_clk had 21.9 ps left under its insertion limit.
+     - serious
+     - A spare flop is hung on the nearest ungated leaf of its domain, and the reach script bounds
+       each cluster's delay to an ungated leaf of each domain it serves.
+     - make spare_reach and spare_reach_case, the clock targets measured again after the rehearsal
+   * - ER5
+     - Base layers cover cells, places and fill only. The router moves neighbouring wires and clock
+       trunks while it routes the edited nets, so a rehearsal held to base layers, pins and outline
+       could pass with rerouted trunks.
+     - serious
+     - The change stage holds every other net as fixed wiring and the clock tree whole. The frozen
+       check keeps the clock tree and the wiring of every layer the patch does not need, and the
+       rehearsal runs the clocks check and the clock targets.
+     - the rehearsal's frozen, clocks and clock target results (record 08)

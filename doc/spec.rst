@@ -1034,7 +1034,11 @@ this end's clock is stopped and the flop itself has not been cleared yet.
 This gives the following rule. Any pulse of either pin, of any width, resets both ends, and both
 pointers restart from 0. An end that is out of reset while the other is still in it sees the
 crossing empty (read side) or fills it at most to its depth (write side, since the read pointer
-stays at 0). It does not see a stale or half-changed pointer or level. A further pulse of either
+stays at 0). It does not see a stale or half-changed pointer or level. The read side reads empty
+from the moment its crossing reset asserts, so logic on the domain reset alone (the FRL slot queue)
+takes no entry at the edge where the pointers clear. An event line takes no toggle while its link's
+crossing reset is asserted, so an event at that edge stays pending and sets its flag once both ends
+are out of reset. A further pulse of either
 pin while the ends are still restarting only starts the restart again, and a stopped clock only
 delays its own end's release. For example, a receive PHY that retrains may pulse frl_rst_n three
 times within 20 ns. Each pulse clears both ends of the FRL crossing and of the frl link, and the
