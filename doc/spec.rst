@@ -1650,10 +1650,8 @@ figures below are for the core of 220.75 x 136.35 um.
      - 37, 555
    * - register to nearest spare of each kind
      - at most 20.9 um
-   * - delay that a hung spare flop adds, dp_clk and core_clk
-     - at most 15 ps
-   * - delay that a hung spare flop adds, frl_clk and cfg_clk
-     - at most 20 ps
+   * - delay that three spare flops hung on one leaf add
+     - within the domain's skew and insertion margin
 
 Register reach. A register inside a tile is at most half the tile's diagonal from the tile's middle,
 0.5 x (27.59^2 + 27.27^2)^0.5 = 19.4 um, and the cells of a cluster stand up to 1.5 um from its
@@ -1673,45 +1671,43 @@ spare flop's own clock comes later by::
 
 where the second term is the branch's own delay. k is 1.35 ps per fF for BUFx4, the weakest tree
 buffer, 0.89 for BUFx6f, 0.69 for BUFx8 and 0.46 for BUFx12f (slow Liberty, steepest of rise and
-fall). A change may hang all three flops of one cluster on one leaf, so one flop may take a third of
-its domain's headroom, rounded down to 5 ps. The headroom is the smaller of the insertion and skew
-margins of the layout with its spares, at full rate and SS (release 1.2 before the record run: frl
-insertion 246.6 ps and skew 14.0 ps, core skew 29.3 ps, dp insertion 302.5 ps and skew 11.4 ps, cfg
-skew 8.8 ps):
+fall). A change may hang all three flops of one cluster on the same leaf, which then carries three
+such loads, so the last flop's clock comes later by::
+
+   t3 = 3 k (0.46 + 0.27 d) + 0.0287 d (0.134 d + 0.46) ps
+
+That delay must fit the domain's margin on the layout itself: 80 ps less its skew, and for frl_clk
+and dp_clk also 350 ps less its insertion delay, as the clock targets measure them at full rate and
+SS. The margins and the worst clusters of the release 1.2 candidate layout (commit 6ef8d57):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 12 14 14
+   :widths: 14 36 12 38
 
    * - domain
-     - headroom (full, SS)
-     - budget
-     - d, BUFx4 leaf
-     - d, BUFx12f leaf
-   * - dp_clk
-     - 47.5 ps under the 350 ps insertion limit
-     - 15 ps
-     - 29.3 um
-     - 46.7 um
+     - margin (full, SS)
+     - worst t3
+     - worst cluster
    * - frl_clk
-     - 66.0 ps under the 80 ps skew limit
-     - 20 ps
-     - 37.2 um
-     - 56.1 um
+     - 69.6 ps under the skew limit (skew 10.4 ps)
+     - 14.5 ps
+     - spare_5_4, 28.0 um from its leaf
    * - core_clk
-     - 50.7 ps under the 80 ps skew limit
-     - 15 ps
-     - 29.3 um
-     - 46.7 um
+     - 44.8 ps under the skew limit (skew 35.2 ps)
+     - 34.7 ps
+     - spare_3_0, 38.0 um from its leaf, between banks 0 and 1 where the registers are gated
+   * - dp_clk
+     - 53.1 ps under the insertion limit (296.9 ps)
+     - 13.2 ps
+     - spare_7_0, 15.1 um from its leaf
    * - cfg_clk
-     - 71.2 ps under the 80 ps skew limit
-     - 20 ps
-     - 37.2 um
-     - 56.1 um
+     - 74.2 ps under the skew limit (skew 5.8 ps)
+     - 14.0 ps
+     - spare_5_3, 20.2 um from its leaf
 
 Every cluster that serves a domain, that is the nearest cluster of at least one of its registers,
-must have an ungated leaf of that domain whose t stays within the budget. Within the distance of
-the BUFx4 column any ungated leaf will do, and a leaf of a stronger buffer may lie farther away.
+must have an ungated leaf of that domain whose t3 stays within the margin. The check takes the
+margins from the clock targets' log of the same layout, so it runs after ``make targets``.
 
 Checks. Every layout stage counts the spares at its end against the count that placement records in
 the database and stops if one is lost, if an input has left its cluster's ties or if an output

@@ -1,6 +1,7 @@
 # Reach of the spare cells on the final layout, and the check seen to fail on a copy without one cluster
 
-SPARE_REACH = $(call OPENROAD_PYTHON,scripts/spare_reach.py) $(1) flow/config
+# The leaf reach is held to the clock margins that make targets measured on the same layout
+SPARE_REACH = $(call OPENROAD_PYTHON,scripts/spare_reach.py) $(1) flow/config $(BUILD)/targets/clock_full_slow.log
 SPARE_CASE_TILE ?= 3_3
 
 .PHONY: spare_reach spare_reach_case

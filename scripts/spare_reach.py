@@ -1,7 +1,7 @@
 """Holds the spare cells of a rajang_pcon layout to their reach: every register near a spare of each kind,
 and every cluster near an ungated clock leaf of each domain it serves.
 
-Run by the layout tool's Python: spare_reach.py FINAL.def [CONFIG_DIR]. Prints one line per check and
+Run by the layout tool's Python: spare_reach.py FINAL.def CONFIG_DIR CLOCK_TARGETS.log. Prints one line per check and
 the worst distances, and exits 1 if any check fails.
 """
 import gzip
@@ -15,13 +15,16 @@ from openroad import Design, Tech
 # Allowance for the cells of a cluster, which stand up to half its width from its middle, in um
 CLUSTER_ALLOWANCE_UM = 1.5
 
-# A spare flop hung on a leaf adds its pin and its wire to the leaf buffer's load, which delays the
-# leaf by the buffer's delay per load at SS, and the flop's own clock comes later still by the wire's
-# delay. A change may hang all three flops of one cluster on one leaf, so one flop may take a third of
-# the domain's headroom with spares in place (insertion under 350 ps for frl_clk and dp_clk, skew under
-# 80 ps for every domain, full rate at SS), rounded down to 5 ps. Clock wire on M4, the flop's clock
-# pin, and a routed length of up to sqrt(2) times the distance.
-LEAF_BUDGET_PS = {"frl": 20.0, "core": 15.0, "dp": 15.0, "cfg": 20.0}
+# A spare flop hung on a leaf adds its pin and its wire to the leaf buffer's load, which delays every
+# register on the leaf by the buffer's delay per load at SS, and the flop's own clock comes later still
+# by the wire's delay. A change may hang all three flops of a cluster on one leaf, and that must keep the
+# domain within its skew limit (80 ps) and, for frl_clk and dp_clk, its insertion limit (350 ps), from
+# the margins that the clock targets measured on this layout (full rate, SS). Clock wire on M4, the
+# flop's clock pin, and a routed length of up to sqrt(2) times the distance.
+HUNG_FLOPS = 3
+SKEW_LIMIT_PS = 80.0
+INSERTION_LIMIT_PS = {"frl": 350.0, "dp": 350.0}
+DOMAINS = ("frl", "core", "dp", "cfg")
 WEAKEST_TREE_BUFFER = "BUFx4_ASAP7_75t_L"
 WIRE_FF_PER_UM = 0.19
 WIRE_KOHM_PER_UM = 0.0203
@@ -80,10 +83,32 @@ def drive_slopes(files):
 
 
 def added_delay(slope, distance):
-    """Delay in ps at the hung flop: the leaf's, from the added load, and the branch wire's own."""
+    """Delay in ps at the last hung flop: the leaf's, from the load of HUNG_FLOPS flops at that distance,
+    and the branch wire's own."""
     length = ROUTE_FACTOR * distance
     wire = WIRE_KOHM_PER_UM * length * (WIRE_FF_PER_UM * length / 2 + CLOCK_PIN_FF)
-    return slope * (CLOCK_PIN_FF + WIRE_FF_PER_UM * length) + wire
+    return HUNG_FLOPS * slope * (CLOCK_PIN_FF + WIRE_FF_PER_UM * length) + wire
+
+
+def clock_margins(log_file):
+    """Each domain's margin in ps under its skew and insertion limits, from the clock targets' log."""
+    skew = {}
+    insertion = {}
+    with open(log_file) as log:
+        for line in log:
+            found = re.match(r"^(PASS|FAIL)\s+(\w+)_clk\s+\d+\s+([\d.]+) (skew|insertion delay)", line)
+            if found:
+                table = skew if found.group(4) == "skew" else insertion
+                table[found.group(2)] = float(found.group(3))
+    margins = {}
+    for domain in DOMAINS:
+        if domain not in skew or (domain in INSERTION_LIMIT_PS and domain not in insertion):
+            continue
+        margin = SKEW_LIMIT_PS - skew[domain]
+        if domain in INSERTION_LIMIT_PS:
+            margin = min(margin, INSERTION_LIMIT_PS[domain] - insertion[domain])
+        margins[domain] = margin
+    return margins
 
 
 def distance_bound(slope, budget):
@@ -96,7 +121,8 @@ def distance_bound(slope, budget):
 
 def main():
     def_file = sys.argv[1]
-    config = read_config(sys.argv[2] if len(sys.argv) > 2 else "flow/config")
+    config = read_config(sys.argv[2])
+    margins = clock_margins(sys.argv[3])
     kinds = [entry.split(":")[0] for line in config["SPARE_LINES"].split() for entry in line.split(",")]
     kinds += ["tie_low", "tie_high"]
     columns, rows = int(config["SPARE_COLUMNS"]), int(config["SPARE_ROWS"])
@@ -137,7 +163,7 @@ def main():
     halo_y = float(config["MACRO_ROWS_HALO_Y"]) * dbu
     keep_outs = [(box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y)
                  for box in (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
-    shared = []
+    left_tiles = []
     missing = []
     for row in range(rows):
         for column in range(columns):
@@ -146,13 +172,13 @@ def main():
             x = core.xMin() + (column + 0.5) * core.dx() / columns
             y = core.yMin() + (row + 0.5) * core.dy() / rows
             covered = any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in keep_outs)
-            (shared if covered else missing).append(f"tile {column} {row}")
+            (left_tiles if covered else missing).append(f"tile {column} {row}")
     partial = [f"spare_{column}_{row} lacks {', '.join(kind for kind in kinds if kind not in cells)}"
                for (column, row), cells in sorted(clusters.items()) if any(kind not in cells for kind in kinds)]
     cell_count = sum(len(cells) for cells in clusters.values())
     check("clusters", not missing and not partial and cell_count > 0,
           f"{len(clusters)} clusters of {len(kinds)} cells on {columns} x {rows} tiles, {cell_count} spare cells"
-          + (f", {len(shared)} tiles under macros left to their neighbours" if shared else "")
+          + (f", {len(left_tiles)} tiles under macros left to their neighbours" if left_tiles else "")
           + (f"; no cluster in {', '.join(missing)}" if missing else "")
           + (f"; {'; '.join(partial[:4])}" if partial else ""))
     if not clusters or not registers:
@@ -182,7 +208,7 @@ def main():
     # Clock trees of each domain from its scan clock mux: leaf nets, and whether a clock gate lies above
     leaves = {}
     domain_of = {}
-    for domain in LEAF_BUDGET_PS:
+    for domain in DOMAINS:
         mux = muxes.get(domain)
         if mux is None:
             check(f"leaf reach {domain}_clk", False, "no scan clock mux found")
@@ -237,7 +263,10 @@ def main():
         check("leaf drive", False, f"no delay table for {WEAKEST_TREE_BUFFER} in the slow Liberty")
         slopes[WEAKEST_TREE_BUFFER] = float("inf")
     for domain in leaves:
-        budget = LEAF_BUDGET_PS[domain]
+        if domain not in margins:
+            check(f"leaf reach {domain}_clk", False, "no skew or insertion figure in the clock targets' log")
+            continue
+        budget = margins[domain]
         bound = distance_bound(slopes[WEAKEST_TREE_BUFFER], budget)
         tiles = sorted(serves.get(domain, ()))
         if not leaves[domain] or not tiles:
@@ -266,7 +295,7 @@ def main():
               f"{len(tiles)} clusters, {len(leaves[domain])} ungated leaves, nearest leaf at most "
               f"{worst_distance[0]:.1f} um ({worst_distance[1]}, bound {bound:.1f} um for a {WEAKEST_TREE_BUFFER} leaf), "
               f"least added delay at most {worst_delay[0]:.1f} ps ({worst_delay[1]} on {plain(worst_delay[2])} "
-              f"{worst_delay[3]:.1f} um away, budget {budget} ps)"
+              f"{worst_delay[3]:.1f} um away, margin {budget:.1f} ps for {HUNG_FLOPS} flops)"
               + (f": beyond it {', '.join(beyond[:6])}" if beyond else ""))
 
     failed = results.count(False)
