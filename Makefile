@@ -342,3 +342,4 @@ include tests/mux_sdf.mk
 include tests/gate.mk
 include flow/spares.mk
 include tests/xreset.mk
+include flow/metal_change.mk

@@ -47,6 +47,10 @@ for cell in merged.each_cell():
         print(f"ERROR cell placed nowhere: {cell.name}")
         errors += 1
 
-merged.write(out_file)
+# The writer stamps every library and cell with the time of writing unless told not to, which would give
+# each build of one layout its own checksum
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"wrote {out_file}: {sum(1 for _ in merged.each_cell())} cells, {errors} errors")
 sys.exit(1 if errors else 0)
