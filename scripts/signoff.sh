@@ -28,6 +28,11 @@ start=$(date +%s)
 step layout "$make_cmd" final views picture
 steps+=(layout)
 
+# The base of later metal-only changes: the layout just built must equal the sums that the release commits
+step base_check "$make_cmd" -o build/final/rajang_pcon.odb base_check
+step base_check_case "$make_cmd" -o build/final/rajang_pcon.odb base_check_case
+steps+=(base_check base_check_case)
+
 # Own checks of the final layout, four lanes of up to four threads. The layout is made by now: make
 # takes it as it stands, so that the lanes never check or rebuild the stages at the same time.
 lane_make="$make_cmd -o build/final/rajang_pcon.odb"
