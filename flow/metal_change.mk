@@ -141,3 +141,17 @@ metal_targets: $(METAL)/final/$(DESIGN).odb
 		grep -E '^(PASS|FAIL) ' $$log | sed "s/^/$$mode $$corner: /"; \
 	done; \
 	exit $$failed
+
+# Rehearsal of a metal-only change before a release: metal revision 1 on a scratch copy of this
+# checkout's layout, its clock targets and its REVISION read on the changed netlist, and the sign-off
+# command's frozen, equivalence, RTL, routing, timing and clock checks on it. Its layout is not released.
+REHEARSAL := rev1
+.PHONY: rehearsal
+rehearsal:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) metal_change CHANGE=$(REHEARSAL)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) metal_targets CHANGE=$(REHEARSAL)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) gate_revision gate_revision_case METAL_REVISION=1 \
+		DFT_STAGE=metal_$(REHEARSAL)/final GATE_DIR=$(BUILD)/metal_$(REHEARSAL)/gate \
+		-o $(BUILD)/metal_$(REHEARSAL)/final/$(DESIGN).odb
+	signoff run signoff/rajang_pcon_$(REHEARSAL).toml -j 4 --only frozen,equiv,rtl,routing,slack,clocks \
+		--out $(BUILD)/signoff/rajang_pcon_$(REHEARSAL)
