@@ -424,6 +424,44 @@ block's full power at full rate comes from its workload run and is stated with e
 `Power and IR drop`_). Use that figure for the chip's grid, since the macros are only part of it.
 
 
+Metal-only changes
+==================
+
+From release 1.2 the base layers hold 37 clusters of spare cells on a grid over the standard cells,
+and REVISION (0x014) carries a metal revision of 8 bits wired to tie pairs, so that a logic fix
+found after the masks are made can be made on metal alone and software can tell the two dies apart.
+The spare cells, their reach and the revision ties are described in the specification, sections
+Spare cells and Configuration and status.
+
+A change starts from the released base and never from a later checkout's layout:
+
+1. Build the base from its release commit and check it against the sums that the release commits
+   (``runs/base_sums.txt``, the database, DEF and GDS). ``make metal_change CHANGE=NAME
+   BASE_COMMIT=SHA`` exports the commit into the change's folder, builds it there and stops if a sum
+   differs. For the checkout of the release itself, ``make base_check`` does the same on its build.
+2. Write the change as net edits in ``eco/NAME/patch.tcl`` with the commands that ``eco/README.rst``
+   lists: move a net's driver, connect a spare's input to a net, tie a pin, take a spare's output
+   net, hang a spare flop on the nearest ungated leaf of a clock domain, and bound the layers of the
+   new wiring. Use the cluster nearest the logic to be changed. A spare flop is never hung behind a
+   clock gate.
+3. Write the same change into the RTL as ``eco/NAME/rtl.patch``. Make applies it to a copy of the
+   RTL in the change's folder and synthesizes that copy, so the released RTL and scripts stay as
+   they are. Where the change sets the metal revision, the patch sets ``METAL_REVISION`` of regs to
+   the new value, and ``patch.tcl`` moves the same bits with ``set_revision_bit``.
+4. ``make metal_change CHANGE=NAME`` applies the edits, routes only the edited nets while every
+   other net and the clock trees are held as they are, and writes the GDS, netlists, parasitics and
+   views into ``build/metal_NAME``. ``splice/change.txt`` there lists the nets routed and the layers
+   they use, and so the masks that the change costs.
+5. Sign the change off with its own configuration, a copy of ``signoff/rajang_pcon_rev1.toml``
+   with the change's folder and, under ``[frozen]``, every layer that ``change.txt`` does not name.
+   Its frozen check holds the base layers, the clock tree, the pins, their order and the outline.
+   Measure the clock targets again (``make metal_targets CHANGE=NAME``), since a hung flop loads a
+   leaf that a metal change cannot rebalance, and read REVISION on the changed netlist (``make
+   gate_revision`` with ``DFT_STAGE`` and ``METAL_REVISION`` of the change).
+
+``make rehearsal`` runs these steps with the change ``rev1`` (metal revision 1) on a scratch copy of
+the checkout's own layout. Record 08 gives its results. Its layout is not released.
+
 Hand-off views
 ==============
 

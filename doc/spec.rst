@@ -1718,6 +1718,20 @@ with one of them stitched into a chain (``make check_floorplan_spare_case``). Th
 hold the spares to 0.8 to 1.5% of the placed cells and give the placed cells with and without them,
 their area and their leakage at TT in the state their ties hold.
 
+Metal-only changes
+------------------
+
+A metal-only change starts from the released base, rebuilt from its release commit and held to the
+sums of its database, DEF and GDS that the release commits, and rewires spare and tie cells only.
+The edited nets lose their wires and are routed again in a session where every other net is special
+wiring, so that the router cannot move a neighbour or a clock trunk, and their new wiring is spliced
+into the base. Every cell, place and fill stays. A spare flop is hung on the nearest ungated leaf
+of its domain (see `Spare cells`_), and the clock targets are measured again. The change's own
+sign-off holds the base layers, the clock tree, the pins, their order, the outline and the wiring
+of every layer that the change does not need. Moving a metal revision bit from one tie to the other
+reroutes one net between two cells that stand side by side, on M1 to M3. The procedure is in the
+integration notes, section Metal-only changes.
+
 Scan
 ----
 
