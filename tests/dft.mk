@@ -69,7 +69,7 @@ xprop: xprop_rtl xprop_netlist
 
 xprop_rtl:
 	@rm -rf $(DFT_DIR)/xprop_rtl && mkdir -p $(DFT_DIR)/xprop_rtl
-	@printf '%s\n' $(RTL_FILES) tb/cells/kit_cells.sv $(MACRO_MODELS) tests/xprop/tb_xprop.sv \
+	@printf '%s\n' $(RTL_FILES) tb/cells/kit_cells.sv tb/cells/tie_cells.sv $(MACRO_MODELS) tests/xprop/tb_xprop.sv \
 		> $(DFT_DIR)/xprop_rtl/files.f
 	$(call dft_sim,$(DFT_DIR)/xprop_rtl,tb_xprop,$(SIM_DFT_FLAGS))
 	@grep -E 'unknown|reads|^TEST' $(DFT_DIR)/xprop_rtl/sim.log
