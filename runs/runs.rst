@@ -28,9 +28,13 @@ record, run                            commit            stage        WNS (ps)  
 07_power_release, first gated layout   before 1d22bf4    sign-off     +127.8 sign-off     0       +7.2 sign-off       0         18    53,051, 54.2%
 07_power_release, record run           a196f04           sign-off     +91.4 sign-off      0       +10.2 sign-off      0         20    53,418, 54.2%
 07_power_release, SIGNOFF PASS         1b9c29f           sign-off     +91.4 sign-off      0       +10.2 sign-off      0         0     53,418, 54.2%
+08_metal_base_release, record run      f27fdcd           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
+08_metal_base_release, rehearsal       f27fdcd           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first gated layout of record 07 was built before commit 1d22bf4, at an ECO hold margin of 5 ps.
+The rehearsal of record 08 is metal revision 1 on a scratch copy of the record layout; its figures
+are the change's own sign-off.
 The first run of record 06 is the RTL of record 05 with the flow timing every mode; the router's
 count of that run was not kept. From record 06 on, the flow times every mode, and its worst setup
 at SS and hold at SS and FF are given for each mode. The hold figures at FF include the scan inputs, which the sign-off times in
@@ -46,18 +50,19 @@ record, run                          commit    full setup  half setup  shift    
 07_power_release, first gated        -         +127.8      +402.5      +402.5      +21.5       +7.2        +7.2
 07_power_release, record run         a196f04   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
 07_power_release, SIGNOFF PASS       1b9c29f   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
+08_metal_base_release, record run    f27fdcd   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
 ===================================  ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell
 edges one track over the adjusted capacity, all with free tracks beside them, which the router
 resolved (overflow 0 after detailed routing). The router's 8 in record 05 are pairs of V1 cuts that
 its stricter V1 rule counts beside three reset synchronizer cells, and sign-off's routing check
-counts 0; the router's 3 in record 06 and 18 and 20 in record 07 are of the same kind, and sign-off's
-routing check passed.
+counts 0; the router's 3 in record 06, 18 and 20 in record 07 and 13 in record 08 are of the same kind,
+and sign-off's routing check passed.
 
-The routed layout of record 07, with the routing layers M2 to M7 in their own colours, is drawn from
+The routed layout of record 08, with the routing layers M2 to M7 in their own colours, is drawn from
 the GDS by ``make picture`` (scripts/picture.py). The floorplan picture at the top of the README comes
 from the same layout's DEF through ``make floorplan_picture`` (scripts/floorplan_picture.py).
 
 .. image:: rajang_pcon.png
-   :alt: routed layout of record 07
+   :alt: routed layout of record 08

@@ -1,4 +1,5 @@
-# A floorplan picture of a rajang_pcon layout for the README: cells coloured by unit, macros named
+# A floorplan picture of a rajang_pcon layout for the README: cells coloured by unit, macros named, spare
+# clusters marked
 #
 # Run by KLayout with its Qt layer, which draws the text:
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r floorplan_picture.py \
@@ -30,6 +31,8 @@ TOP_COLOUR = "#a8a8a8"
 TOP_LABEL = "clock tree, repair, top"
 CORE_BACKGROUND = "#fbfbf8"
 MACRO_FILL = "#e4e4e4"
+SPARE_COLOUR = "#ffd400"
+SPARE_MARK = 7
 LEFT_OUT = ("FILLER", "DECAP", "TAPCELL")
 
 
@@ -133,6 +136,7 @@ fine.fill(pya.QColor(CORE_BACKGROUND))
 painter = pya.QPainter(fine)
 painter.setPen(pya.Qt.NoPen)
 macros = []
+spare_clusters = {}
 for name, master, x, y, orient in cells:
     if master.startswith(LEFT_OUT):
         continue
@@ -140,6 +144,10 @@ for name, master, x, y, orient in cells:
     if master.startswith("fakeram"):
         macros.append((name, box))
         continue
+    spare = re.match(r"^spare_(\d+)_(\d+)_", name)
+    if spare:
+        cluster = spare_clusters.setdefault(spare.groups(), list(box))
+        cluster[:] = [min(cluster[0], box[0]), min(cluster[1], box[1]), max(cluster[2], box[2]), max(cluster[3], box[3])]
     colour = unit_colour.get(name.split("/")[0], TOP_COLOUR)
     painter.fillRect(rect(*box, factor=OVERSAMPLE), pya.QColor(colour))
 painter.end()
@@ -183,6 +191,16 @@ for name, box in macros:
     painter.drawText(text_box, short_name(name), pya.QTextOption(pya.Qt.AlignCenter))
     painter.restore()
 
+# Spare clusters, each marked at least SPARE_MARK pixels wide so that it shows at this scale
+painter.setPen(pen("#000000", 1.0))
+painter.setBrush(pya.QBrush(pya.QColor(SPARE_COLOUR)))
+for box in spare_clusters.values():
+    left, top = to_pixels(box[0], box[3])
+    right, bottom = to_pixels(box[2], box[1])
+    middle_x, middle_y = (left + right) / 2, (top + bottom) / 2
+    width, height = max(right - left, SPARE_MARK), max(bottom - top, SPARE_MARK)
+    painter.drawRect(pya.QRectF(middle_x - width / 2, middle_y - height / 2, width, height))
+
 # Die and core outlines
 painter.setBrush(pya.Qt.NoBrush)
 painter.setPen(pen("#707070", 1.0, pya.Qt.DashLine))
@@ -209,6 +227,12 @@ painter.setBrush(pya.QBrush(pya.QColor(MACRO_FILL)))
 painter.drawRect(pya.QRectF(legend_x, y + 2, 12, 11))
 painter.setPen(pya.QColor("#000000"))
 painter.drawText(pya.QPointF(legend_x + 18, y + 12), "SRAM macro")
+y += row
+painter.setPen(pen("#000000", 1.0))
+painter.setBrush(pya.QBrush(pya.QColor(SPARE_COLOUR)))
+painter.drawRect(pya.QRectF(legend_x + 2, y + 4, SPARE_MARK, SPARE_MARK))
+painter.setPen(pya.QColor("#000000"))
+painter.drawText(pya.QPointF(legend_x + 18, y + 12), f"spare cluster ({len(spare_clusters)})")
 y += row
 painter.setPen(pen("#707070", 1.0, pya.Qt.DashLine))
 painter.drawLine(pya.QPointF(legend_x, y + 8), pya.QPointF(legend_x + 12, y + 8))

@@ -2,7 +2,9 @@
 
 GATE_DIR := $(BUILD)/gate
 GATE_TESTS ?= reset_bounce rate_switch
-GATE_TIMEOUT := 900
+# With the other lanes of make signoff beside it, reset_bounce had passed 26 of its 29 points on the routed
+# netlist after 900 s
+GATE_TIMEOUT := 1800
 BENCH_FILES := tb/tb_dp_monitor.sv tb/tb_rajang_pcon.sv
 
 .PHONY: gate_bench gate_case

@@ -20,55 +20,64 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is commit 1b9c29f, signed off (record 07 in runs/). It gates the clocks of the macros
-and of most register groups, which takes the power on the sign-off workload from 68.4 to 45.9 mW, and
-shrinks the die to the outline derived again at 54% utilization. `make signoff SIGNOFF_FLAGS="-j 12
---release"` from a clean checkout of it, with an empty HOME, rebuilt the layout to GDS and the views
-(byte-equal to the record run's), passed every own script, and ended with SIGNOFF PASS under the
-release bars (30 checks passed in full, half and shift at SS, TT and FF, the die area goal, the
-committed views and the record among them; 100 minutes). runs/signoff.csv comes from a record run of
-the sign-off command on a clean-checkout build of commit a196f04, whose RTL, constraints and flow
-1b9c29f keeps.
+Release 1.2 is the base for metal-only changes (record 08 in runs/). Its base layers hold 37
+clusters of spare cells, 555 cells in all, and a REVISION register (0x014) whose 8-bit metal
+revision is wired to pairs of tie cells, so that a fix found after the masks are made can be made
+on metal alone and read back by software. The crossing reset test that release 1.2 adds found two
+faults of the RTL, both fixed. The metal-only change stage rebuilds the base from its release commit,
+holds it to the sums of its database, DEF and GDS that the release commits (runs/base_sums.txt),
+and routes only the edited nets while every other net and the clock trees stay as they are. Its
+rehearsal, metal revision 1 on a scratch copy of this layout, passed the sign-off command's frozen,
+equiv, rtl, routing, slack and clocks checks with every clock target equal to the base's. The
+release run from a clean checkout has not been made yet at this commit. runs/signoff.csv comes from
+a record run of the sign-off command on a clean-clone build of commit f27fdcd, whose RTL,
+constraints and flow this commit keeps.
 
-Release 1.0 is commit 52d5b94 (record 06). A checkout of that commit still builds and signs off
-release 1.0 with its own outline and flow, since every figure and script it needs is in it.
+Release 1.1 is commit 1b9c29f (record 07) and release 1.0 is commit 52d5b94 (record 06). A
+checkout of either still builds and signs off that release with its own outline and flow, since
+every figure and script it needs is in it.
 
 The flow builds the routed layout, its GDS and the hand-off views in about 20 minutes, and the own
-scripts of `make signoff` take about 15 more before the sign-off command's run. The block is one
+scripts of `make signoff` take about 30 more before the sign-off command's run. The block is one
 flat level, so the sign-off timing is the flat timing.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power) | sign-off power, record 07 | met |
-| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | testbench workload run, sign-off bench | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +91.4 ps (full, SS), +378.0 ps (half), +378.0 ps (shift); hold +10.2 ps (worst, FF) | sign-off slack, record 07 | met |
-| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 247.7 ps, dp 328.1 ps (full, SS); dp 313.7 ps (half) | scripts/clock_targets.tcl, record 07 layout | met |
-| skew at most 80 ps per domain, and per scan domain in shift | at most 27.0 ps (core_clk, scan_core_clk, macros included), frl_clk 11.1 ps, dp_clk 10.7 ps | scripts/clock_targets.tcl, record 07 layout | met |
-| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 225.07 x 140.67 um (1.600:1, 31,661 um2), core 220.75 x 136.35 um | scripts/layout_targets.py, sign-off goals | met |
-| utilization 54% | 54.2% of 30,100 um2 | scripts/layout_targets.py, sign-off | met |
-| SLVT at most 32% of cells | 0.2% (99 of 53,328) | scripts/layout_targets.py | met |
-| signals on M1 to M7 | M2 to M7 used, nothing above M7 | sign-off routing | met |
+| power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power) | sign-off power, record run of f27fdcd | met |
+| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | sign-off bench on the RTL of f27fdcd | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +57.6 ps (full, SS), +372.2 ps (half), +372.2 ps (shift); hold +8.1 ps (worst, FF), +26.7 ps (SS) | sign-off slack, record run of f27fdcd | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 257.6 ps, dp 296.9 ps (full, SS); dp 281.7 ps (half) | scripts/clock_targets.tcl, record layout | met |
+| skew at most 80 ps per domain, and per scan domain in shift | at most 35.2 ps (core_clk and scan_core_clk), frl_clk 10.4 ps, dp_clk 10.7 ps, cfg_clk 5.8 ps | scripts/clock_targets.tcl, record layout | met |
+| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 225.07 x 140.67 um (1.600:1, 31,661 um2), core 220.75 x 136.35 um, as in release 1.1 | scripts/layout_targets.py, sign-off goals | met |
+| utilization 54%, spares counted | 54.4% of 30,100 um2 | scripts/layout_targets.py | met |
+| SLVT at most 32% of cells | 0.5% | scripts/layout_targets.py | met |
+| signals on M1 to M7 | nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
-| static IR drop at most 3% per rail | 1.82% (12.8 mV), an estimate with the specification's macro power | sign-off ir, release run of 1b9c29f | met |
-| DRC with the kit's deck | 0 markers beyond the 31,477 of rules that stock blocks break, in 69 of 345 windows | sign-off drc, release run of 1b9c29f | met |
-| testbench coverage 90% of lines and branches | 98.8% lines, 97.4% branches | sign-off coverage, release run of 1b9c29f | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants, release run of 1b9c29f | met, two survivors |
-| timing models of each mode and corner within 5 ps of flat timing at every port | worst 2.04 ps (shift, SS, scan_out[6]) | make abstract_check, record 07 layout | met |
-| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4979 ns, dp 0.7963 ns (narrowest over SS and FF) | make mux_sdf, record 07 layout | met |
+| static IR drop at most 3% per rail | 1.83% (12.8 mV), an estimate with the specification's macro power | sign-off ir, record run of f27fdcd | met |
+| DRC with the kit's deck | not run at this commit | sign-off drc | open until the release run |
+| testbench coverage 90% of lines and branches | 98.6% lines, 97.3% branches | sign-off coverage on the RTL of f27fdcd | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants on the RTL of f27fdcd | met, two survivors |
+| timing models of each mode and corner within 5 ps of flat timing at every port | worst 1.83 ps (shift, SS, scan_in[5]) | make abstract_check, record layout | met |
+| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4971 ns, dp 0.7973 ns (narrowest over SS and FF) | make mux_sdf, record layout | met |
+| spare cells, about 1% of the placed cells, a cluster of each kind within about 20 um of every register | 555 (1.04%) in 37 clusters, 80.9 um2, 0.79 uW leakage at TT; every register within 19.9 um of each kind | scripts/layout_targets.py, make spare_reach | met |
+| REVISION reads the base and metal revision | 0x00001200 on the RTL and on the routed netlist, 0x00001201 after the rehearsal's change | tests/regs, make gate_revision, make rehearsal | met |
+
+The placed layout has 53,350 cells with the spares and 52,795 without them (scripts/cell_kinds.py),
+against 53,418 in release 1.1.
 
 power_mw is the sign-off command's figure for the final netlist with its parasitics on the
 workload run at full rate and the typical corner. It holds the cells' Liberty power, the macros'
 Liberty power (all of it on their clock pins) and the specification's macro power, which the limits
 add to each macro instance (5.0 mW a line buffer bank, 2.0 mW a codeword buffer, 1.5 mW the SDP
-ring, 25.5 mW in all). That added share does not follow the clock and cannot be gated. Record 07
-splits the figure by kind of cell for both releases (scripts/power_by_kind.py). Power and IR drop
+ring, 25.5 mW in all). That added share does not follow the clock and cannot be gated. Records 07
+and 08 split the figure by kind of cell (scripts/power_by_kind.py). Power and IR drop
 are estimates, because the macros' Liberty is typical only.
 
-Closed at this commit: power recovery by clock gating (macro gates, 52 register-group gates in the
-RTL, 255 inferred by synthesis), the gates' test enables on scan_en with the scan chains ordered by
-clock gate, the gated registers timed in shift, the outline derived again and frozen, the ECO's hold
-margin, the views and pictures of this layout, and the integration notes. Open: what the list below
-gives.
+Closed at this commit: the spare cells and their reach, the REVISION register with its metal
+revision ties, the crossing reset test and its two fixes, the metal-only change stage with the base
+sums and the rehearsal, and every target of release 1.1 on the same outline. Open: the release run
+from a clean checkout (DRC, LVS, gate simulation and the committed views with it), and what the list
+below gives.
 
 ## Known weaknesses
 
@@ -83,7 +92,10 @@ gives.
   gates (make equiv_rtl, "no relation between the registers was found"), although small designs
   with the same kinds of gates pass. make equiv therefore proves the placed netlist against the
   synthesized one, and the RTL against the final netlist rests on the sign-off command's rtl and
-  equiv checks, where the rtl check still takes 18 compare points on 20,000 random cycles.
+  equiv checks. The rtl check leaves a few compare points to 20,000 random cycles, and their count
+  varies between runs of one layout: 18 of 45,331 in the release run of release 1.1 and 8 of 45,259
+  in a repeat of that run from a clean checkout of commit 5faadf7. The rehearsal's rtl check on the
+  layout of release 1.2 gave 18 of 45,331. Record 08 gives the count of release 1.2's release run.
 - Synthesis cannot keep its inferred gates apart from the gates of the RTL, so 168 of its 255 gates
   stand behind an RTL gate, and those registers see two gate delays in their clock path.
 - Several RTL gates open on a condition wider than their group's exact load, where the exact one is
@@ -117,8 +129,29 @@ gives.
 - The clock mux check with the layout's delays allows 10 ps below half the faster tap's period,
   because the buffers' rise and fall delays already give about 2.5 ps of duty-cycle distortion on a
   steady clock. Pulses narrower than a cell's delay are filtered by the simulator.
-- The placed cell count is 53,418, above the plan's 50,000, mostly because the deframer, the FRL
-  receive and the crossings came out of synthesis above their estimates.
+- The placed cell count is 52,795 without the spares (53,350 with them), above the plan's 50,000,
+  mostly because the deframer, the FRL receive and the crossings came out of synthesis above their
+  estimates.
+- Full-rate setup at SS is +57.6 ps, against +91.4 ps in release 1.1. The worst paths now run from
+  the packer allocator's pending_valid_q through 26 levels to its upcoming eligible registers, where
+  release 1.1's ran in the deframer's timing unit. Neither the allocator nor the deframer changed,
+  so the placement around the spare clusters and tie pairs is the likely cause; it was not analysed
+  further.
+- The metal-only change stage destroys each edited net's wiring and routes the net again whole. A
+  spare flop hung on a leaf therefore reroutes the whole leaf net and its cluster's tie nets, which
+  in a scratch trial on a spare build reached M4 and M5, so a change can cost more masks than its
+  new wires need. The stage reads the changed layout back from DEF, so properties of the database,
+  such as the spare count that the flow's stages check, are not carried into it, and with
+  BASE_COMMIT the stage's own scripts and constraints come from the current checkout, not from the
+  release.
+- Release 1.1's GDS carries the writer's time stamps, so a base rebuilt from it cannot be held to
+  sums. Metal-only changes start from release 1.2.
+- The leaf reach of spare_3_0, in the channel between banks 0 and 1 where every register is gated,
+  takes 34.7 of the 44.8 ps that core_clk has under its skew limit, so a change that hangs all three
+  of its flops on one leaf leaves about 10 ps of skew margin.
+- In the record run, reset_bounce on the routed netlist (make gate_bench) was stopped by its 900 s
+  limit after 26 of its 29 points had passed, with the other lanes of make signoff beside it. The
+  limit is now 1,800 s.
 - The DRC runs on a fifth of the die's 10 um windows.
 
 ## Building and testing
@@ -153,6 +186,12 @@ command's early check of the placed design in all three modes. Single steps:
 | `make mux_sdf`, `make mux_sdf_case` | both clock muxes of the routed netlist with the layout's delays at SS and FF, selects switched and reversed at random phase; the same without the token interlock and without delays, which must fail |
 | `make worst_paths` | the five worst setup paths at SS in full and half and the five worst hold paths at FF, for the run records |
 | `make floorplan_picture`, `make clock_insertion` | the README's floorplan picture; the clock insertion of frl_clk and dp_clk per mode and corner |
+| `make revision_case`, `make gate_revision`, `make gate_revision_case` | the register test on a block at metal revision 1, which must fail; REVISION read through the port of the routed netlist, and the same read held to the other revision, which must fail |
+| `make xreset`, `make xreset_gate`, `make xreset_case` | each domain's reset pin pulsed alone against the running far ends, on the RTL and on the routed netlist; the same on a copy whose write pointer ignores its crossing reset, which must fail |
+| `make spare_reach`, `make spare_reach_case` | every register's distance to a spare of each kind and every cluster's reach to an ungated clock leaf; the same on a copy without one cluster, which must fail (also `check_floorplan_spare_case`, `spare_check_case`) |
+| `make base_sums`, `make base_check`, `make base_check_case` | the sums of the release's base layout; the build held to the committed sums; the same against wrong sums, which must fail |
+| `make metal_change CHANGE=NAME [BASE_COMMIT=SHA]`, `make metal_targets CHANGE=NAME` | a metal-only change of eco/NAME on the released base, to GDS and views in build/metal_NAME; its clock targets |
+| `make rehearsal` | metal revision 1 on a scratch copy of the layout, with its clock targets, its REVISION read and its sign-off (frozen, equiv, rtl, routing, slack, clocks) |
 | `make signoff` | the layout to GDS and the views, every own script in four lanes side by side, then the whole sign-off run |
 
 build/ holds every result; it may be a link to a cache folder outside the checkout.
