@@ -278,7 +278,9 @@ Pins and supplies
 The die is 225.072 x 140.67 um with its origin at the south-west corner, and the core is inset by
 2.16 um on every side. Signal pins are 84 x 24 nm shapes on M4 on the west and east edges and 24 x 84
 nm shapes on M5 on the north edge, and the south edge has none. The positions below are the pin
-centres of the routed layout of commit a196f04 (record 07), which the delivered LEF repeats.
+centres of the routed layout of commit f27fdcd (record 08), which the delivered LEF repeats. The
+clock pins follow their domains' registers and the north pins their regions, so a release with a new
+placement can move them along the north edge, as release 1.2 did by up to 34 um (core_rst_n).
 
 The floorplan places the lane pins itself. They run up the west and east edges in lane order from the
 south end, lane n in bit order from its lowest bit, and are spread evenly over the core's height (y
@@ -344,7 +346,7 @@ no bit order and may change with the next layout.
    * - north edge (M5), from west to east
      - x (um)
    * - frl_clk
-     - 26.9
+     - 26.6
    * - reg_wdata[31:16]
      - 52.6 to 54.1
    * - scan_en
@@ -354,18 +356,20 @@ no bit order and may change with the next layout.
    * - scan_clk
      - 112.5
    * - core_clk_sel
-     - 113.7
+     - 113.4
    * - test_mode
      - 117.4
+   * - core_rst_n
+     - 120.5
    * - scan_out (8) and scan_in (8), mixed
-     - 122.8 to 125.2
-   * - core_clk_full, core_clk_half
-     - 136.5 and 137.5
+     - 124.0 to 127.1
    * - cfg_rst_n
-     - 138.9
+     - 135.9
+   * - core_clk_full, core_clk_half
+     - 136.7 and 137.7
    * - reg_wdata[15:0], reg_addr (16), reg_rdata (32), reg_irq, reg_req, reg_write, reg_ack and
-       reg_err, mixed, with cfg_clk at x 150.6 and core_rst_n at x 154.4
-     - 140.0 to 163.9
+       reg_err, mixed, with cfg_clk at x 152.6
+     - 141.0 to 160.3
    * - dp_clk_sel, dp_rst_n
      - 174.3 and 174.4
    * - dp_clk_full, dp_clk_half
@@ -545,7 +549,8 @@ Figures of the delivered layout
 ===============================
 
 The figures below belong to one layout and are refreshed together with each delivery. They are
-those of the routed layout of commit a196f04 (record 07), the candidate for release 1.1.
+those of the routed layout of commit f27fdcd (record 08), the candidate for release 1.2, whose
+spare cells and revision ties load no clock tree.
 
 Clock insertion
 ---------------
@@ -555,7 +560,7 @@ glitch-free mux, the scan clock mux and the clock gates included. It is measured
 without driving cells, as the Liberty views are written, so no external driver is counted, and the
 early figure carries the constraints' early derate (0.95) and the late one their late derate (1.05).
 The frl domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain
-1,124, of which 128 drive dp_tx_data.
+1,124, of which 128 drive dp_tx_data. The spare flops are on no tree.
 
 .. list-table::
    :header-rows: 1
@@ -567,48 +572,48 @@ The frl domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_val
      - fast, min to max (ps)
    * - full
      - frl_clk, every frl register
-     - 189.9 to 236.6
-     - 112.9 to 139.6
+     - 198.8 to 246.6
+     - 117.7 to 146.0
    * - full
      - frl_clk, FRL port registers
-     - 193.4 to 231.2
-     - 115.7 to 137.7
+     - 202.7 to 246.6
+     - 121.7 to 146.0
    * - full
      - dp_clk_full, every dp register
-     - 242.0 to 301.5
-     - 139.1 to 170.3
+     - 215.8 to 270.1
+     - 126.2 to 153.8
    * - full
      - dp_clk_full, DP port registers
-     - 246.9 to 292.9
-     - 142.9 to 168.3
+     - 215.8 to 263.8
+     - 127.5 to 153.7
    * - half
      - frl_clk, every frl register
-     - 189.9 to 236.6
-     - 112.9 to 139.6
+     - 198.8 to 246.6
+     - 117.7 to 146.0
    * - half
      - frl_clk, FRL port registers
-     - 193.4 to 231.2
-     - 115.7 to 137.7
+     - 202.7 to 246.6
+     - 121.7 to 146.0
    * - half
      - dp_clk_half, every dp register
-     - 229.3 to 288.2
-     - 132.6 to 163.4
+     - 202.8 to 256.6
+     - 119.4 to 146.7
    * - half
      - dp_clk_half, DP port registers
-     - 234.2 to 279.6
-     - 136.4 to 161.4
+     - 202.8 to 250.2
+     - 120.8 to 146.7
    * - shift
      - scan_clk, every frl register
-     - 147.0 to 186.5
-     - 87.2 to 109.6
+     - 156.9 to 197.4
+     - 92.2 to 116.1
    * - shift
      - scan_clk, every dp register
-     - 142.2 to 185.3
-     - 82.0 to 104.0
+     - 121.0 to 159.1
+     - 71.2 to 89.6
 
 frl_clk passes only the scan clock mux, so its figures are the same in full and half. The sign-off
 target script (scripts/clock_targets.tcl) measures with the constraints' BUFx4 driver on the clock
-pin, and reads 247.7 ps (frl_clk) and 328.1 ps (dp_clk) at the slow corner in full, against the limit
+pin, and reads 257.6 ps (frl_clk) and 296.9 ps (dp_clk) at the slow corner in full, against the limit
 of 350 ps. The table comes from
 
 .. code-block:: text
@@ -630,13 +635,16 @@ Power and IR drop
      - source
    * - power, workload at full rate
      - 45.9 mW
-     - runs/signoff.csv (power_mw), record 07
+     - runs/signoff.csv (power_mw), record 08
    * - of which the macros
      - 31.3 mW, 25.5 mW of it the specification's figures
-     - record 07
+     - record 08
+   * - of which the spare cells
+     - leakage only, 0.79 uW at TT
+     - record 08
    * - static IR drop, worst rail
-     - 1.82% (12.8 mV), limit 3%
-     - record 07
+     - 1.83% (12.8 mV), limit 3%
+     - record 08
 
 Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every
 corner come from the typical view, and the IR drop takes the macros at the specification's figures
