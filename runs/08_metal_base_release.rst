@@ -129,6 +129,11 @@ changed layout equal the base's in every run (frl_clk 257.6 ps and dp_clk 296.9 
 ps). ``make gate_revision`` reads 0x00001201 on the changed netlist, and its case fails when it
 expects revision 0. The rehearsal's layout is not released.
 
+The path from a release commit was run too: ``make metal_change CHANGE=rev1 BASE_COMMIT=9c6b375`` in a
+clean clone exported that commit, built it to GDS and views in the change's folder, found the
+database, DEF and GDS equal to the sums that the commit holds, and made the same change. Its final
+DEF, GDS and netlist were byte-equal to the rehearsal's on the record build.
+
 A scratch trial on an earlier spare build wired spare_0_0_nand2 into the D input of spare_0_0_flop
 and hung the flop on the nearest ungated frl_clk leaf, 18.5 um away (hang_clock). The final check
 passed with the base's router markers, timing was unchanged, frl_clk counted 3,099 sinks, and its
@@ -230,5 +235,32 @@ neighbouring flops of one gated group, as in release 1.1.
 Release run
 -----------
 
-The release run from a clean checkout of the commit that holds this record and the base sums has not
-been made at the time of writing.
+``make signoff SIGNOFF_FLAGS="-j 12 --release"`` from a clean checkout of commit 20309a5, which holds
+this record, the base sums and the release views, with an empty HOME, took 155 minutes. The layout
+it built had the database, DEF and GDS of runs/base_sums.txt (``make base_check``), and every own
+step passed, gate_bench in 1,273 s. The sign-off run:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 8 s
+   PASS  equiv        6 of 6 items passed, 368 s
+   PASS  lvs          7 of 7 items passed, 415 s
+   PASS  slack        63 of 63 items passed, 2644 s
+   PASS  coverage     3 of 3 items passed, 4406 s
+   PASS  power        8 of 8 items passed, 4744 s
+   PASS  ir           2 of 2 items passed, 4927 s
+   PASS  bench        21 of 21 items passed, 4934 s
+   PASS  drc          3 of 3 items passed, 4945 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 31824 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 4950 s
+   PASS  mutants      2 of 2 items passed, 5130 s
+   PASS  rtl          7 of 7 items passed, 5308 s
+           note: not a full proof: 18 of 45331 compare points rest on 20000 random cycles
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rajang_pcon: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The figures equal the record run's. Coverage is 98.6% of lines and 97.3% of branches, and the
+mutants are 28 of 30 and 20 of 20, with survivors 16 and 30 as in release 1.1. CI (``make ci``)
+was not run as a whole for this commit: its steps other than the sign-off function checks were run
+one by one in a clean clone and passed, and the release run ran those checks.

@@ -30,6 +30,7 @@ record, run                            commit            stage        WNS (ps)  
 07_power_release, SIGNOFF PASS         1b9c29f           sign-off     +91.4 sign-off      0       +10.2 sign-off      0         0     53,418, 54.2%
 08_metal_base_release, record run      f27fdcd           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 08_metal_base_release, rehearsal       f27fdcd           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
+08_metal_base_release, SIGNOFF PASS    20309a5           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first gated layout of record 07 was built before commit 1d22bf4, at an ECO hold margin of 5 ps.
@@ -51,6 +52,7 @@ record, run                          commit    full setup  half setup  shift    
 07_power_release, record run         a196f04   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
 07_power_release, SIGNOFF PASS       1b9c29f   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
 08_metal_base_release, record run    f27fdcd   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
+08_metal_base_release, SIGNOFF PASS  20309a5   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
 ===================================  ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell

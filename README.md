@@ -20,18 +20,21 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2 is the base for metal-only changes (record 08 in runs/). Its base layers hold 37
-clusters of spare cells, 555 cells in all, and a REVISION register (0x014) whose 8-bit metal
-revision is wired to pairs of tie cells, so that a fix found after the masks are made can be made
-on metal alone and read back by software. The crossing reset test that release 1.2 adds found two
-faults of the RTL, both fixed. The metal-only change stage rebuilds the base from its release commit,
-holds it to the sums of its database, DEF and GDS that the release commits (runs/base_sums.txt),
-and routes only the edited nets while every other net and the clock trees stay as they are. Its
-rehearsal, metal revision 1 on a scratch copy of this layout, passed the sign-off command's frozen,
-equiv, rtl, routing, slack and clocks checks with every clock target equal to the base's. The
-release run from a clean checkout has not been made yet at this commit. runs/signoff.csv comes from
-a record run of the sign-off command on a clean-clone build of commit f27fdcd, whose RTL,
-constraints and flow this commit keeps.
+Release 1.2 is commit 20309a5, signed off (record 08 in runs/), the base for metal-only changes.
+Its base layers hold 37 clusters of spare cells, 555 cells in all, and a REVISION register (0x014)
+whose 8-bit metal revision is wired to pairs of tie cells, so that a fix found after the masks are
+made can be made on metal alone and read back by software. The crossing reset test that release 1.2
+adds found two faults of the RTL, both fixed. The metal-only change stage rebuilds the base from its
+release commit, holds it to the sums of its database, DEF and GDS that the release commits
+(runs/base_sums.txt), and routes only the edited nets while every other net and the clock trees stay
+as they are. Its rehearsal, metal revision 1 on a scratch copy of this layout, passed the sign-off
+command's frozen, equiv, rtl, routing, slack and clocks checks with every clock target equal to the
+base's. `make signoff SIGNOFF_FLAGS="-j 12 --release"` from a clean checkout of 20309a5, with an
+empty HOME, rebuilt the layout with the database, DEF and GDS equal to the committed sums, passed
+every own script (24 steps), and ended with SIGNOFF PASS under the release bars (30 checks passed in
+full, half and shift at SS, TT and FF, the committed views and the record among them; 155 minutes). runs/signoff.csv comes from a record run of the
+sign-off command on a clean-clone build of commit f27fdcd, whose RTL, constraints and flow 20309a5
+keeps.
 
 Release 1.1 is commit 1b9c29f (record 07) and release 1.0 is commit 52d5b94 (record 06). A
 checkout of either still builds and signs off that release with its own outline and flow, since
@@ -54,7 +57,7 @@ flat level, so the sign-off timing is the flat timing.
 | signals on M1 to M7 | nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
 | static IR drop at most 3% per rail | 1.83% (12.8 mV), an estimate with the specification's macro power | sign-off ir, record run of f27fdcd | met |
-| DRC with the kit's deck | not run at this commit | sign-off drc | open until the release run |
+| DRC with the kit's deck | 0 markers beyond the 31,824 of rules that stock blocks break, in 69 of 345 windows | sign-off drc, release run of 20309a5 | met |
 | testbench coverage 90% of lines and branches | 98.6% lines, 97.3% branches | sign-off coverage on the RTL of f27fdcd | met |
 | mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants on the RTL of f27fdcd | met, two survivors |
 | timing models of each mode and corner within 5 ps of flat timing at every port | worst 1.83 ps (shift, SS, scan_in[5]) | make abstract_check, record layout | met |
@@ -73,11 +76,10 @@ ring, 25.5 mW in all). That added share does not follow the clock and cannot be 
 and 08 split the figure by kind of cell (scripts/power_by_kind.py). Power and IR drop
 are estimates, because the macros' Liberty is typical only.
 
-Closed at this commit: the spare cells and their reach, the REVISION register with its metal
+Closed at release 1.2: the spare cells and their reach, the REVISION register with its metal
 revision ties, the crossing reset test and its two fixes, the metal-only change stage with the base
-sums and the rehearsal, and every target of release 1.1 on the same outline. Open: the release run
-from a clean checkout (DRC, LVS, gate simulation and the committed views with it), and what the list
-below gives.
+sums and the rehearsal, every target of release 1.1 on the same outline, and the release run from a
+clean checkout. Open: what the list below gives.
 
 ## Known weaknesses
 
@@ -95,7 +97,7 @@ below gives.
   equiv checks. The rtl check leaves a few compare points to 20,000 random cycles, and their count
   varies between runs of one layout: 18 of 45,331 in the release run of release 1.1 and 8 of 45,259
   in a repeat of that run from a clean checkout of commit 5faadf7. The rehearsal's rtl check on the
-  layout of release 1.2 gave 18 of 45,331. Record 08 gives the count of release 1.2's release run.
+  layout of release 1.2 and the release run of release 1.2 gave 18 of 45,331 each.
 - Synthesis cannot keep its inferred gates apart from the gates of the RTL, so 168 of its 255 gates
   stand behind an RTL gate, and those registers see two gate delays in their clock path.
 - Several RTL gates open on a condition wider than their group's exact load, where the exact one is
@@ -151,7 +153,7 @@ below gives.
   of its flops on one leaf leaves about 10 ps of skew margin.
 - In the record run, reset_bounce on the routed netlist (make gate_bench) was stopped by its 900 s
   limit after 26 of its 29 points had passed, with the other lanes of make signoff beside it. The
-  limit is now 1,800 s.
+  limit is now 1,800 s, and gate_bench passed in 1,273 s in the release run.
 - The DRC runs on a fifth of the die's 10 um windows.
 
 ## Building and testing
@@ -192,6 +194,6 @@ command's early check of the placed design in all three modes. Single steps:
 | `make base_sums`, `make base_check`, `make base_check_case` | the sums of the release's base layout; the build held to the committed sums; the same against wrong sums, which must fail |
 | `make metal_change CHANGE=NAME [BASE_COMMIT=SHA]`, `make metal_targets CHANGE=NAME` | a metal-only change of eco/NAME on the released base, to GDS and views in build/metal_NAME; its clock targets |
 | `make rehearsal` | metal revision 1 on a scratch copy of the layout, with its clock targets, its REVISION read and its sign-off (frozen, equiv, rtl, routing, slack, clocks) |
-| `make signoff` | the layout to GDS and the views, every own script in four lanes side by side, then the whole sign-off run |
+| `make signoff` | the layout to GDS and the views, the base sums, every own script in four lanes side by side, then the whole sign-off run |
 
 build/ holds every result; it may be a link to a cache folder outside the checkout.
