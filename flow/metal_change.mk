@@ -79,13 +79,14 @@ $(METAL)/patch/$(DESIGN).odb: $(METAL)/base/$(DESIGN).odb $(ECO_DIR)/$(CHANGE)/p
 $(METAL)/route/$(DESIGN).def: $(METAL)/patch/$(DESIGN).odb flow/metal_route.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,route,STAGE_DIR=$(@D) PATCH_DEF=$(METAL)/patch/$(DESIGN).def \
-		EDITED_NETS=$(METAL)/patch/edited_nets.txt ROUTE_LAYERS=$(METAL)/patch/route_layers.txt \
+		EDITED_NETS=$(METAL)/patch/edited_nets.txt KEPT_NETS=$(METAL)/patch/kept_nets.txt ROUTE_LAYERS=$(METAL)/patch/route_layers.txt \
 		$(call LAYOUT_RUN,flow/metal_route.tcl))
 
 $(METAL)/splice/$(DESIGN).def: $(METAL)/route/$(DESIGN).def scripts/metal_splice.py
 	@mkdir -p $(@D)
 	$(call run_stage,splice,python3 scripts/metal_splice.py --base $(METAL)/base/$(DESIGN).def \
-		--patched $(METAL)/patch/$(DESIGN).def --routed $< --edited $(METAL)/patch/edited_nets.txt --tech-lef $(TECH_LEF) --out $@ \
+		--patched $(METAL)/patch/$(DESIGN).def --routed $< --edited $(METAL)/patch/edited_nets.txt \
+		--kept $(METAL)/patch/kept_nets.txt --tech-lef $(TECH_LEF) --out $@ \
 		--report $(@D)/change.txt)
 
 $(METAL)/import/$(DESIGN).odb: $(METAL)/splice/$(DESIGN).def flow/metal_import.tcl
@@ -118,10 +119,15 @@ $(METAL)/rtl/patched: $(BASE_SOURCES) $(wildcard $(ECO_DIR)/$(CHANGE)/rtl.patch)
 	@if [ -f $(ECO_DIR)/$(CHANGE)/rtl.patch ]; then patch -p1 -d $(METAL) --no-backup-if-mismatch < $(ECO_DIR)/$(CHANGE)/rtl.patch; fi
 	@touch $@
 
-$(METAL)/design.json: $(BASE_SOURCES) $(METAL)/rtl/patched
+# Where the change patches the testbench, the bench's files are those of its patched copy too.
+METAL_BENCH := $(if $(wildcard $(ECO_DIR)/$(CHANGE)/tb.patch),$(METAL)/tb/patched)
+
+$(METAL)/design.json: $(BASE_SOURCES) $(METAL)/rtl/patched $(METAL_BENCH)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-		design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(BASE_TREE)/design.json $(METAL) $@
+		copy = lambda names, folder: [sys.argv[2] + "/" + name if name.startswith(folder) else name for name in names]; \
+		design["files"] = copy(design["files"], "rtl/"); \
+		design["bench"]["files"] = copy(design["bench"]["files"], "tb/") if sys.argv[4] else design["bench"]["files"]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(BASE_TREE)/design.json $(METAL) $@ "$(METAL_BENCH)"
 
 metal_synth: $(METAL)/rtl/patched $(METAL)/design.json
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) synth BUILD=$(METAL) RTL_FILES="$(METAL_RTL)"
@@ -155,3 +161,16 @@ rehearsal:
 		-o $(BUILD)/metal_$(REHEARSAL)/final/$(DESIGN).odb
 	signoff run signoff/rajang_pcon_$(REHEARSAL).toml -j 4 --only frozen,equiv,rtl,routing,slack,clocks \
 		--out $(BUILD)/signoff/rajang_pcon_$(REHEARSAL)
+
+# Release copies of a change's LEF and timing models in its own folder, held equal to a fresh build by the
+# change's sign-off configuration
+.PHONY: metal_release_views
+metal_release_views:
+	@mkdir -p $(ECO_DIR)/$(CHANGE)/views
+	cp $(METAL)/views/$(DESIGN).lef $(METAL)/views/$(DESIGN)_*.lib $(ECO_DIR)/$(CHANGE)/views/
+
+# A change from the base of its release commit (eco/NAME/base_commit) to its sign-off
+.PHONY: change_signoff
+change_signoff:
+	@test -f $(ECO_DIR)/$(CHANGE)/base_commit || { echo "change_signoff: $(ECO_DIR)/$(CHANGE)/base_commit is missing"; exit 1; }
+	scripts/change_signoff.sh $(CHANGE) $$(cat $(ECO_DIR)/$(CHANGE)/base_commit)

@@ -1,10 +1,13 @@
 # Metal-only change: the net edits of a patch on the base's routed layout
-# Every cell keeps its master and place. The nets that an edit touches lose their wires here and are routed
-# again in a session of their own (flow/metal_route.tcl), which holds all other wiring.
+# Every cell keeps its master and place. A net that an edit only adds pins to keeps its wires, and only its
+# new pins are routed to them. A net that loses a pin loses its wires and is routed again whole. Both are
+# routed in a session of their own (flow/metal_route.tcl), which holds all other wiring.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 
 set edited_nets {}
+set pins_added [dict create]
+set pins_removed [dict create]
 
 proc net_name {net} {
     expr {$net eq "NULL" ? "(open)" : [$net getName]}
@@ -51,6 +54,17 @@ proc pin_count {net} {
     expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}
 }
 
+# A pin that leaves or joins a net; a pin that comes back undoes its earlier move
+proc note_pin {kind net pin} {
+    set other [expr {$kind eq "added" ? "removed" : "added"}]
+    upvar #0 pins_$kind recorded pins_$other undone
+    if {[dict exists $undone $net] && $pin in [dict get $undone $net]} {
+        dict set undone $net [lsearch -all -inline -not -exact [dict get $undone $net] $pin]
+    } else {
+        dict lappend recorded $net $pin
+    }
+}
+
 # Moves one pin to another net (NULL leaves it open). Spares and revision ties are dont_touch, which
 # forbids a new connection, so the flag is lifted for the edit and set again after it.
 proc reconnect {iterm net} {
@@ -69,11 +83,14 @@ proc reconnect {iterm net} {
             lappend ::edited_nets [$touched getName]
         }
     }
+    set pin "[plain_name $inst]/[[$iterm getMTerm] getName]"
     if {$old ne "NULL"} {
         $iterm disconnect
+        note_pin removed [$old getName] $pin
     }
     if {$net ne "NULL"} {
         $iterm connect $net
+        note_pin added [$net getName] $pin
     }
     $inst setDoNotTouch $held
     foreach touched $held_nets {
@@ -122,6 +139,18 @@ proc set_revision_bit {bit value} {
     } else {
         move_output $high $low
     }
+}
+
+# A gate put between a load and its driver: the load's pin moves to NET, which the gate drives, and the
+# gate's input takes the load's old net
+proc insert_after {load_pattern load_pin gate_pattern gate_pin net_name} {
+    set load [find_pin [find_instance $load_pattern] $load_pin]
+    set old [$load getNet]
+    if {$old eq "NULL"} {
+        error "[plain_name [$load getInst]]/$load_pin is open"
+    }
+    reconnect [find_pin [find_instance $gate_pattern] $gate_pin] $old
+    reconnect $load [find_net $net_name]
 }
 
 # A net by its name, with or without the database's escapes
@@ -295,8 +324,10 @@ close $file
 # The patch
 source $::env(PATCH)
 
-# Nets left without pins are removed, and every edited net is routed again
+# Nets left without pins are removed. A net that lost a pin is routed again whole; one that only gained
+# pins keeps its wires and is listed with its new pins.
 set routed {}
+set kept {}
 foreach name $edited_nets {
     set net [$block findNet $name]
     if {[pin_count $net] == 0} {
@@ -304,7 +335,16 @@ foreach name $edited_nets {
         odb::dbNet_destroy $net
         continue
     }
-    if {[$net getWire] ne "NULL"} {
+    set removed [expr {[dict exists $pins_removed $name] ? [dict get $pins_removed $name] : {}}]
+    set added [expr {[dict exists $pins_added $name] ? [dict get $pins_added $name] : {}}]
+    if {![llength $removed] && ![llength $added]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL" && ![llength $removed]} {
+        puts "Kept the wires of $name, new pins: $added"
+        lappend kept "$name $added"
+    } elseif {[$net getWire] ne "NULL"} {
+        puts "Routing $name again: it lost [join $removed {, }]"
         odb::dbWire_destroy [$net getWire]
     }
     lappend routed $name
@@ -314,6 +354,9 @@ if {![llength $routed]} {
 }
 set file [open $::env(STAGE_DIR)/edited_nets.txt w]
 puts $file [join $routed \n]
+close $file
+set file [open $::env(STAGE_DIR)/kept_nets.txt w]
+puts $file [join $kept \n]
 close $file
 set file [open $::env(STAGE_DIR)/route_layers.txt w]
 puts $file [join $route_layers -]

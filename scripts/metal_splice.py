@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF after the patch, edited nets unrouted")
     parser.add_argument("--routed", required=True, help="DEF of the scratch session")
     parser.add_argument("--edited", required=True, help="names of the edited nets, one a line")
+    parser.add_argument("--kept", required=True,
+                        help="edited nets that keep their wires, each with its new pins, one a line")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True, help="nets and layers of the change")
@@ -105,11 +107,38 @@ def main():
     # edited nets' entries are taken from it
     with open(args.edited) as file:
         edited = {plain(line.strip()) for line in file if line.strip()}
+    with open(args.kept) as file:
+        kept = {plain(line.split()[0]) for line in file if line.strip()}
     new_wiring = {name: entry for name, entry in entries(routed, "NETS").items() if plain(name) in edited}
     if len(new_wiring) != len(edited):
         found = {plain(name) for name in new_wiring}
         sys.exit(f"ERROR edited nets not in the scratch session's DEF: {' '.join(sorted(edited - found))}")
     old_wiring = entries(base, "NETS")
+
+    # A net that keeps its wires has in the scratch session only its new pins and the old pin that anchors
+    # them, so its connections and old wires come from the patched DEF and its new wires are added to them
+    patched_entries = entries(patched, "NETS")
+    branches = {}
+    for name in new_wiring:
+        if plain(name) not in kept:
+            continue
+        entry = patched_entries[name]
+        old_routes = [index for index, line in enumerate(entry) if "+ ROUTED" in line]
+        added = [index for index, line in enumerate(new_wiring[name]) if "+ ROUTED" in line]
+        if len(old_routes) != 1 or not entry[-1].endswith(";"):
+            sys.exit(f"ERROR {name} has no wires of its own to keep in the patched DEF")
+        if len(added) != 1:
+            sys.exit(f"ERROR the scratch session routed no branch of {name}")
+        branch = [line.replace("+ ROUTED", "NEW", 1) if index == added[0] else line
+                  for index, line in enumerate(new_wiring[name])][added[0]:]
+        branch[-1] = branch[-1].rstrip(" ;")
+        # A via that the branch puts on the anchor's own via would be drawn twice
+        old_statements = {line.strip().rstrip(" ;").replace("+ ROUTED", "NEW", 1) for line in entry}
+        branch = [line for line in branch if line.strip() not in old_statements]
+        if not branch:
+            sys.exit(f"ERROR the branch of {name} adds no wire")
+        branches[name] = branch
+        new_wiring[name] = entry[:-1] + [entry[-1].rstrip(" ;")] + branch[:-1] + [branch[-1] + " ;"]
     start, end = section(patched, "NETS")
     spliced = patched[:start + 1]
     replaced = set()
@@ -142,12 +171,17 @@ def main():
     needed = set()
     lines = []
     for name in sorted(new_wiring):
+        if name in branches:
+            layers = wiring_layers(branches[name], vias)
+            needed |= layers
+            lines.append(f"net {name}: wires kept, branch on {' '.join(sorted(layers, key=order.index)) or '-'}")
+            continue
         before = wiring_layers(old_wiring.get(name, []), vias)
         after = wiring_layers(new_wiring[name], vias)
         needed |= before | after
-        lines.append(f"net {name}: before {' '.join(sorted(before, key=order.index)) or '-'}, "
+        lines.append(f"net {name}: routed again, before {' '.join(sorted(before, key=order.index)) or '-'}, "
                      f"after {' '.join(sorted(after, key=order.index)) or '-'}")
-    lines.append(f"nets routed: {len(new_wiring)}")
+    lines.append(f"nets routed: {len(new_wiring)} ({len(branches)} with their wires kept and a branch added)")
     lines.append(f"layers needed: {' '.join(sorted(needed, key=order.index))}")
     with open(args.report, "w") as file:
         file.write("\n".join(lines) + "\n")
