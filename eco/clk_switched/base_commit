@@ -1,0 +1,1 @@
+20309a5e43a15dd8c2709599625f849d218cc619
