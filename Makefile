@@ -228,7 +228,7 @@ CLOCK_TARGETS = MODE=$(1) CORNER=$(2) DEF=$(3) SPEF=$(4) CONSTRAINTS_DIR=constra
 targets: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(BUILD)/targets
 	@failed=0; \
-	$(call OPENROAD_PYTHON,scripts/layout_targets.py) $(BUILD)/final/$(DESIGN).def > $(BUILD)/targets/layout.log 2>&1 \
+	$(call OPENROAD_PYTHON,scripts/layout_targets.py) $(BUILD)/final/$(DESIGN).def $(SPARES_USED) > $(BUILD)/targets/layout.log 2>&1 \
 		|| failed=1; \
 	grep -E '^(PASS|FAIL) ' $(BUILD)/targets/layout.log; \
 	for run in $(TARGET_RUNS); do \

@@ -1,10 +1,15 @@
 """Counts the cells of a rajang_pcon layout by kind and unit, against the synthesized netlist.
 
-Usage: cell_kinds.py FINAL.def SYNTH.v
+Usage: cell_kinds.py FINAL.def SYNTH.v [SPARES_USED]
+
+A spare that a metal change used counts apart from the spares, and SPARES_USED must list exactly those
+cells. The DEF gives the connected pins only, so a spare input left open goes unseen here.
 """
 import collections
 import re
 import sys
+
+import spare_use
 
 UNITS = ["u_frl_rx", "u_frl_fifo", "u_rs_dec", "u_deframer", "u_line_buf", "u_packer", "u_dp_fifo",
          "u_encoder", "u_regs", "u_clk_rst"]
@@ -19,7 +24,7 @@ ADDED = [
 ]
 KINDS = ["fill", "taps", "macros"] + [kind for kind, _ in ADDED] + \
         ["tie cells", "scan flops", "other flops", "clock gates", "logic in units", "other top-level cells",
-         "spare cells"]
+         "spare cells", "used spare cells"]
 
 
 def master_kind(master):
@@ -41,12 +46,12 @@ def master_kind(master):
     return None
 
 
-def kind_of(name, master):
+def kind_of(name, master, used=()):
     kind = master_kind(master)
     if kind in ("fill", "taps", "macros"):
         return kind
     if name.startswith("spare_"):
-        return "spare cells"
+        return "used spare cells" if name in used else "spare cells"
     if "/" not in name:
         for added, prefixes in ADDED:
             if name.startswith(prefixes):
@@ -64,6 +69,7 @@ def unit_of(name):
 def read_def(path):
     cells = []
     nets = []
+    names = []
     connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
     with open(path) as text:
         for line in text:
@@ -86,6 +92,7 @@ def read_def(path):
             if stripped.startswith("- "):
                 pins = []
                 nets.append(pins)
+                names.append(stripped.split()[1].replace("\\", ""))
                 stripped = stripped.split(None, 2)[2] if len(stripped.split()) > 2 else ""
             if pins is None:
                 continue
@@ -95,7 +102,20 @@ def read_def(path):
             pins.extend((inst.replace("\\", ""), pin) for inst, pin in connection.findall(stripped))
             if stripped.endswith(";"):
                 pins = None
-    return cells, nets
+    return cells, nets, names
+
+
+def spare_pins(cells, nets, names):
+    """The spare cells and their connected pins, in the form that spare_use.classify takes."""
+    masters = {name: master for name, master in cells if spare_use.SPARE.match(name)}
+    spares = {name: (master, []) for name, master in masters.items()}
+    members = {}
+    for net, pins in zip(names, nets):
+        for inst, pin in pins:
+            if inst in spares:
+                members[net] = pins
+                spares[inst][1].append((pin, pin in ("Y", "QN", "H", "L"), net))
+    return spares, members
 
 
 def hold_sinks(cells, nets):
@@ -140,11 +160,11 @@ def netlist_cells(path):
     return cells
 
 
-def count(cells):
+def count(cells, used=()):
     kinds = collections.Counter()
     units = collections.Counter()
     for name, master in cells:
-        kind = kind_of(name, master)
+        kind = kind_of(name, master, used)
         kinds[kind] += 1
         if kind not in ("fill", "taps", "macros", "spare cells"):
             units[unit_of(name)] += 1
@@ -152,8 +172,12 @@ def count(cells):
 
 
 def main():
-    cells, nets = read_def(sys.argv[1])
-    placed_kinds, placed_units = count(cells)
+    cells, nets, names = read_def(sys.argv[1])
+    used = spare_use.read_used(sys.argv[3]) if len(sys.argv) > 3 else []
+    faults = spare_use.list_faults(spare_use.classify(*spare_pins(cells, nets, names)), used)
+    if faults:
+        sys.exit(f"spare cells against {sys.argv[3] if used else 'no list of used cells'}: {'; '.join(faults[:6])}")
+    placed_kinds, placed_units = count(cells, set(used))
     synth_kinds, synth_units = count(netlist_cells(sys.argv[2]))
     if not sum(placed_kinds.values()) or not sum(synth_kinds.values()):
         sys.exit("no cells read: check the DEF and netlist paths")

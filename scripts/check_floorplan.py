@@ -1,7 +1,7 @@
 """Holds a placed rajang_pcon and the flow's settings to the floorplan and scan targets.
 
-Run by the layout tool's Python: check_floorplan.py PLACED.def [CONFIG_DIR]. Prints one line per
-check and exits 1 if any fails.
+Run by the layout tool's Python: check_floorplan.py PLACED.def [CONFIG_DIR [SPARES_USED]]. Prints one
+line per check and exits 1 if any fails. SPARES_USED lists the spare cells that a metal change used.
 """
 import fnmatch
 import os
@@ -10,6 +10,8 @@ import sys
 
 import odb
 from openroad import Design, Tech
+
+import spare_use
 
 # Targets of the specification
 UTILIZATION_PCT = 54.0
@@ -104,6 +106,7 @@ def main():
     def_file = sys.argv[1]
     config_dir = sys.argv[2] if len(sys.argv) > 2 else "flow/config"
     config = read_config(config_dir)
+    used = spare_use.read_used(sys.argv[3]) if len(sys.argv) > 3 else []
     tech, design = load(def_file)
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
@@ -227,8 +230,13 @@ def main():
           f"settings {config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}, pins within "
           f"{LAYERS[0]} to {LAYERS[1]}" + (f": {layer_faults[:3]}" if layer_faults else ""))
 
+    # Spare cells that a change used
+    reasons = spare_use.classify(*spare_use.from_block(block))
+    faults = spare_use.list_faults(reasons, used)
+    check("spare use", not faults, spare_use.summary(reasons, used, faults))
+
     # Scan chains
-    # Spare scan flops stay off the chains, with their scan input on a tie of their cluster
+    # Spare scan flops stay off the chains, and so do those that a change used, whose scan test is lost
     scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
     flops = {inst.getName(): inst for inst in scan_flops if not inst.getName().startswith("spare_")}
     spare_flops = [inst for inst in scan_flops if inst.getName().startswith("spare_")]
@@ -237,6 +245,7 @@ def main():
     chain_faults = []
     lengths = []
     visited = set()
+    reached = {}
     for index in range(SCAN_CHAINS):
         gate_in = block.findInst(f"u_scan_in_and_{index}")
         gate_out = block.findInst(f"u_scan_out_and_{index}")
@@ -252,6 +261,7 @@ def main():
                 ended = True
                 break
             scan_inputs = [load for load in loads if load.getMTerm().getName() == "SI"]
+            reached.update((load.getInst().getName(), index) for load in scan_inputs)
             if len(scan_inputs) != 1:
                 break
             flop = scan_inputs[0].getInst()
@@ -273,9 +283,12 @@ def main():
         chain_faults.append(f"{len(missing)} scan flops on no chain")
     spare_faults = []
     for inst in spare_flops:
-        scan_input = inst.findITerm("SI").getNet()
-        if inst.getName() in visited or scan_input is None or not scan_input.getName().startswith("spare_"):
-            spare_faults.append(plain(inst.getName()))
+        name = plain(inst.getName())
+        if inst.getName() in reached:
+            spare_faults.append(f"{name} on chain {reached[inst.getName()]}")
+        elif reasons.get(name) and name not in used:
+            spare_faults.append(f"{name} {reasons[name][0]}")
+    used_flops = sum(1 for inst in spare_flops if reasons.get(plain(inst.getName())))
 
     # Lengths as even as the domains allow: the longest chain no longer than the best split gives
     counts = {}
@@ -293,7 +306,7 @@ def main():
     check("scan chains", not chain_faults and len(lengths) == SCAN_CHAINS,
           f"{len(lengths)} chains ({summary})" + (f": {chain_faults[:4]}" if chain_faults else ""))
     check("spare scan flops", not spare_faults,
-          f"{len(spare_flops)} spare scan flops apart"
+          f"{len(spare_flops)} spare scan flops apart, {used_flops} of them used"
           + (f", on a chain or off their cluster's ties: {spare_faults[:4]}" if spare_faults else ", none on a chain"))
 
     # Clock pins above their domains

@@ -1,8 +1,9 @@
 """Holds a final rajang_pcon layout to the specification's utilization, outline, SLVT share, spare
 cells and pin sides.
 
-Run by the layout tool's Python: layout_targets.py FINAL.def. Prints one line per target and exits 1
-if any is missed.
+Run by the layout tool's Python: layout_targets.py FINAL.def [SPARES_USED]. Prints one line per target and
+exits 1 if any is missed. A spare that a metal change used counts as a working cell, and SPARES_USED must
+list exactly those cells.
 """
 import gzip
 import itertools
@@ -11,6 +12,8 @@ import re
 import sys
 
 from openroad import Design, Tech
+
+import spare_use
 
 # Targets of the specification
 UTILIZATION_PCT = 54.0
@@ -66,9 +69,9 @@ def leakage(states, tied):
     return sum(chosen) / len(chosen)
 
 
-def spare_figures(block, dbu):
+def spare_figures(block, dbu, is_spare):
     """Spare cells: count, area in um2 and leakage in uW at the typical corner, in the state their ties hold."""
-    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    spares = [inst for inst in block.getInsts() if is_spare(inst.getName())]
     masters = sorted({inst.getMaster().getName() for inst in spares})
     states = liberty_cells(os.environ["TC_LIB_FILES"].split(), masters) if spares else {}
     missing = [name for name in masters if not states.get(name)]
@@ -103,9 +106,13 @@ def main():
     core = block.getCoreArea()
     die = block.getDieArea()
 
+    reasons = spare_use.classify(*spare_use.from_block(block))
+    used = spare_use.read_used(sys.argv[2]) if len(sys.argv) > 2 else []
+    is_spare = lambda name: name in reasons and not reasons[name]
+
     # Cells, taps and macros over the core; fillers carry no logic and are left out
     # Spare cells count in the area, and apart in the cells and the SLVT share. Placed cells are every
-    # cell but fill, taps and macros, ties included.
+    # cell but fill, taps and macros, ties included. A spare that a change used is a cell like any other.
     area = 0.0
     cells = 0
     slvt = 0
@@ -117,7 +124,7 @@ def main():
         if master.getType() == "CORE_SPACER":
             continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
-        spare = inst.getName().startswith("spare_")
+        spare = is_spare(inst.getName())
         if not master.isBlock() and not master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
             placed += 1
             spare_cells += spare
@@ -144,12 +151,14 @@ def main():
           f"{100.0 * slvt / (cells + spare_core) if cells else 0.0:.1f}% of {cells + spare_core} with spares")
 
     # Spares of about 1% of the placed cells (no fill, taps or macros)
-    spares, spare_area, spare_leakage = spare_figures(block, dbu)
+    spares, spare_area, spare_leakage = spare_figures(block, dbu, is_spare)
     spare_share = 100.0 * spares / placed if placed else 0.0
     check("spare cells", SPARE_MIN_PCT <= spare_share <= SPARE_MAX_PCT,
           f"{spares} of {placed} placed cells, {spare_share:.2f}% ({SPARE_MIN_PCT} to {SPARE_MAX_PCT}%), "
           f"{placed - spare_cells} placed cells without them; {spare_area:.1f} um2 "
           f"({100.0 * spare_area / core_area:.2f}% of the core), leakage {spare_leakage:.3f} uW at TT in their tied state")
+    faults = spare_use.list_faults(reasons, used)
+    check("spare use", not faults, spare_use.summary(reasons, used, faults))
 
     # FRL receive on the west edge, DP transmit on the east edge, everything else on the north edge
     faults = []

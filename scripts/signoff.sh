@@ -43,6 +43,7 @@ targets_lane() {
   step spare_reach $lane_make spare_reach THREADS=4
   step spare_reach_case $lane_make spare_reach_case THREADS=4
   step spare_check_case $lane_make spare_check_case THREADS=4
+  step spare_use_case $lane_make spare_use_case THREADS=4
 }
 models_lane() {
   step abstract_check $lane_make abstract_check THREADS=4
@@ -69,7 +70,7 @@ models_lane &
 netlist_lane &
 mux_lane &
 wait
-steps+=(targets targets_cases worst_paths spare_reach spare_reach_case spare_check_case abstract_check abstract_check_case scan_shift scan_case scan_gate_case xprop xprop_case
+steps+=(targets targets_cases worst_paths spare_reach spare_reach_case spare_check_case spare_use_case abstract_check abstract_check_case scan_shift scan_case scan_gate_case xprop xprop_case
         gate_bench gate_case gate_revision gate_revision_case xreset_gate mux_sdf mux_sdf_case)
 
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv

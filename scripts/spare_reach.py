@@ -1,8 +1,9 @@
 """Holds the spare cells of a rajang_pcon layout to their reach: every register near a spare of each kind,
 and every cluster near an ungated clock leaf of each domain it serves.
 
-Run by the layout tool's Python: spare_reach.py FINAL.def CONFIG_DIR CLOCK_TARGETS.log. Prints one line per check and
-the worst distances, and exits 1 if any check fails.
+Run by the layout tool's Python: spare_reach.py FINAL.def CONFIG_DIR CLOCK_TARGETS.log [SPARES_USED]. Prints one
+line per check and the worst distances, and exits 1 if any check fails. Only cells that are still spares count,
+and on a changed layout SPARES_USED must list exactly the cells that the change used.
 """
 import gzip
 import math
@@ -11,6 +12,8 @@ import re
 import sys
 
 from openroad import Design, Tech
+
+import spare_use
 
 # Allowance for the cells of a cluster, which stand up to half its width from its middle, in um
 CLUSTER_ALLOWANCE_UM = 1.5
@@ -32,6 +35,8 @@ CLOCK_PIN_FF = 0.46
 ROUTE_FACTOR = math.sqrt(2.0)
 
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
+SPARE_FLOPS = ("flop", "scan_flop", "reset_flop")
+REGISTER_BLOCK = "u_regs/"
 BUFFER = re.compile(r"^(BUF|CKBUF|HB)")
 
 results = []
@@ -123,6 +128,7 @@ def main():
     def_file = sys.argv[1]
     config = read_config(sys.argv[2])
     margins = clock_margins(sys.argv[3])
+    used = spare_use.read_used(sys.argv[4]) if len(sys.argv) > 4 else []
     kinds = [entry.split(":")[0] for line in config["SPARE_LINES"].split() for entry in line.split(",")]
     kinds += ["tie_low", "tie_high"]
     columns, rows = int(config["SPARE_COLUMNS"]), int(config["SPARE_ROWS"])
@@ -141,8 +147,15 @@ def main():
         box = inst.getBBox()
         return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
-    # Spares by cluster and kind, and the registers
+    # Spare cells that a change used
+    reasons = spare_use.classify(*spare_use.from_block(block))
+    faults = spare_use.list_faults(reasons, used)
+    check("spare use", not faults, spare_use.summary(reasons, used, faults))
+    is_spare = lambda name: name in reasons and not reasons[name]
+
+    # Spares by cluster and kind, those still free, and the registers, a used spare flop among them
     clusters = {}
+    free = {}
     registers = []
     muxes = {}
     for inst in block.getInsts():
@@ -154,7 +167,9 @@ def main():
         if match:
             tile = (int(match.group(1)), int(match.group(2)))
             clusters.setdefault(tile, {})[match.group(3)] = centre(inst)
-        elif FLOP.match(inst.getMaster().getName()):
+            if is_spare(name):
+                free.setdefault(tile, {})[match.group(3)] = centre(inst)
+        if FLOP.match(inst.getMaster().getName()) and not is_spare(name):
             registers.append(inst)
 
     # Every tile holds a whole cluster, but a tile whose middle lies under a macro or its halo, which
@@ -192,18 +207,35 @@ def main():
     tile_y = core.dy() / dbu / rows
     register_bound = math.hypot(tile_x, tile_y) / 2 + CLUSTER_ALLOWANCE_UM
     places = [(plain(inst.getName()), centre(inst)) for inst in registers]
+    block_reach = []
     for kind in kinds:
-        spares = [(f"spare_{column}_{row}_{kind}", cells[kind]) for (column, row), cells in clusters.items()
+        spares = [(f"spare_{column}_{row}_{kind}", cells[kind]) for (column, row), cells in free.items()
                   if kind in cells]
+        if not spares:
+            check(f"register reach {kind}", False, "no spare of this kind left")
+            continue
         worst = (0.0, "", "")
         beyond = 0
+        block_worst = (0.0, "", "")
+        block_beyond = 0
+        block_count = 0
         for name, (x, y) in places:
             distance, spare = min((math.hypot(x - sx, y - sy), spare) for spare, (sx, sy) in spares)
             beyond += distance > register_bound
             worst = max(worst, (distance, name, spare))
-        check(f"register reach {kind}", beyond == 0,
-              f"worst {worst[0]:.1f} um, {worst[1]} to {worst[2]}, {beyond} of {len(places)} registers beyond "
-              f"{register_bound:.1f} um" + (f" (no cluster in {', '.join(missing)})" if beyond and missing else ""))
+            if name.startswith(REGISTER_BLOCK):
+                block_count += 1
+                block_beyond += distance > register_bound
+                block_worst = max(block_worst, (distance, name, spare))
+        detail = (f"worst {worst[0]:.1f} um, {worst[1]} to {worst[2]}, {beyond} of {len(places)} registers beyond "
+                  f"{register_bound:.1f} um" + (f" (no cluster in {', '.join(missing)})" if beyond and missing else ""))
+        # The bound is the base's: after a change has used spares, the reach that is left is reported
+        if used:
+            print(f"LEFT  register reach {kind}: {detail}")
+        else:
+            check(f"register reach {kind}", beyond == 0, detail)
+        block_reach.append(f"register block {kind}: worst {block_worst[0]:.1f} um, {block_worst[1]} to {block_worst[2]}, "
+                           f"{block_beyond} of {block_count} registers beyond {register_bound:.1f} um")
 
     # Clock trees of each domain from its scan clock mux: leaf nets, and whether a clock gate lies above
     leaves = {}
@@ -232,7 +264,7 @@ def main():
                     nets.append((inst.findITerm("Y").getNet(), gated))
                 elif master.startswith("ICG") and pin == "CLK":
                     nets.append((inst.findITerm("GCLK").getNet(), True))
-                elif FLOP.match(master) and pin == "CLK" and not inst.getName().startswith("spare_"):
+                elif FLOP.match(master) and pin == "CLK" and not is_spare(plain(inst.getName())):
                     domain_of[inst.getName()] = domain
                     sinks += 1
             drivers = [iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -240,13 +272,15 @@ def main():
                 leaves[domain].append((net.getName(), drivers[0] if drivers else "",
                                        [centre(iterm.getInst()) for iterm in net.getITerms()]))
 
-    # Clusters that serve a domain: the nearest cluster of one of its registers or more
+    # Clusters that serve a domain: of those with a spare flop left, the nearest cluster of one of its
+    # registers or more
+    flop_tiles = [tile for tile, cells in free.items() if any(kind in cells for kind in SPARE_FLOPS)]
     serves = {}
     for inst, (_, (x, y)) in zip(registers, places):
         domain = domain_of.get(inst.getName())
-        if domain is None:
+        if domain is None or not flop_tiles:
             continue
-        tile = min(middles, key=lambda tile: math.hypot(x - middles[tile][0], y - middles[tile][1]))
+        tile = min(flop_tiles, key=lambda tile: math.hypot(x - middles[tile][0], y - middles[tile][1]))
         serves.setdefault(domain, set()).add(tile)
 
     # The clock muxes' own registers are clocked ahead of the trees
@@ -297,6 +331,9 @@ def main():
               f"least added delay at most {worst_delay[0]:.1f} ps ({worst_delay[1]} on {plain(worst_delay[2])} "
               f"{worst_delay[3]:.1f} um away, margin {budget:.1f} ps for {HUNG_FLOPS} flops)"
               + (f": beyond it {', '.join(beyond[:6])}" if beyond else ""))
+
+    # What the next change has around the register block
+    print("\n".join(block_reach))
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
