@@ -174,3 +174,17 @@ metal_release_views:
 change_signoff:
 	@test -f $(ECO_DIR)/$(CHANGE)/base_commit || { echo "change_signoff: $(ECO_DIR)/$(CHANGE)/base_commit is missing"; exit 1; }
 	scripts/change_signoff.sh $(CHANGE) $$(cat $(ECO_DIR)/$(CHANGE)/base_commit)
+
+# The worst setup and hold path through each edited net, in every mode at SS and FF, for the record
+CHANGE_PATH_RUNS := full:slow full:fast half:slow half:fast shift:slow shift:fast
+.PHONY: metal_paths
+metal_paths: $(METAL)/final/$(DESIGN).odb
+	@mkdir -p $(METAL)/targets
+	@for run in $(CHANGE_PATH_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		MODE=$$mode CORNER=$$corner NETS=$(METAL)/patch/edited_nets.txt DEF=$(METAL)/final/$(DESIGN).def \
+			SPEF=$(METAL)/final/$(DESIGN).spef CONSTRAINTS_DIR=constraints OUT=$(METAL)/targets/paths_$${mode}_$${corner}.tsv \
+			$(call OPENROAD_TCL,scripts/change_paths.tcl) > $(METAL)/targets/paths_$${mode}_$${corner}.log 2>&1 || \
+			{ tail -5 $(METAL)/targets/paths_$${mode}_$${corner}.log; exit 1; }; \
+	done
+	@cat $(METAL)/targets/paths_*.tsv | awk -F '\t' 'NR == 1 || $$1 != "mode"' | column -t -s '	'

@@ -37,16 +37,20 @@ step base_check_case $change_make base_check_case
 steps+=(layout base_check base_check_case)
 
 # The lanes take the changed layout as it stands: make runs in the change's folder as its build, with the
-# final database and GDS taken as made
-lane_make="$make_cmd BUILD=$metal -o $metal/final/rajang_pcon.odb -o $metal/final/rajang_pcon.gds"
+# final database and GDS taken as made. The spare scripts read the clock targets that the first lane writes.
+lane_make="$make_cmd BUILD=$metal SPARES_USED=eco/$change/spares_used.txt -o $metal/final/rajang_pcon.odb \
+  -o $metal/final/rajang_pcon.gds"
 targets_lane() {
   step targets $lane_make targets THREADS=4
   step targets_cases $lane_make targets_cases THREADS=4
   step worst_paths $lane_make worst_paths THREADS=4
   step clock_insertion $lane_make clock_insertion THREADS=4
+  step metal_paths $change_make metal_paths THREADS=4
   step spare_reach $change_make spare_reach THREADS=4
+  step spare_check $change_make spare_check THREADS=4
   step spare_reach_case $change_make spare_reach_case THREADS=4
   step spare_use_case $change_make spare_use_case THREADS=4
+  step spare_check_case $change_make spare_check_case THREADS=4
 }
 models_lane() {
   step abstract_check $lane_make abstract_check THREADS=4
@@ -75,7 +79,8 @@ models_lane &
 netlist_lane &
 tests_lane &
 wait
-steps+=(targets targets_cases worst_paths clock_insertion spare_reach spare_reach_case spare_use_case
+steps+=(targets targets_cases worst_paths clock_insertion metal_paths spare_reach spare_check spare_reach_case
+        spare_use_case spare_check_case
         abstract_check abstract_check_case mux_sdf mux_sdf_case scan_shift scan_case scan_gate_case
         xprop_netlist xprop_case gate_bench gate_case gate_revision metal_bench metal_bench_case metal_unit
         metal_unit_case)
