@@ -343,3 +343,4 @@ include tests/gate.mk
 include flow/spares.mk
 include tests/xreset.mk
 include flow/metal_change.mk
+include tests/metal_tests.mk

@@ -60,7 +60,8 @@ $(BASE_FINAL)/$(DESIGN).gds: $(BASE_TREE)/Makefile
 	$(MAKE) -C $(BASE_TREE) final views BUILD=$(abspath $(METAL)/base/build) THREADS=$(THREADS)
 endif
 
-# The checked base, copied into the change's folder. Its copy is renewed only when its content differs.
+# The checked base, copied into the change's folder with its scan chain report, which no metal change
+# alters. Each copy is renewed only when its content differs.
 $(METAL)/base/$(DESIGN).odb: FORCE
 	@test -n "$(CHANGE)" || { echo "metal_change: give CHANGE=NAME"; exit 1; }
 	@test -f $(ECO_DIR)/$(CHANGE)/patch.tcl || { echo "metal_change: $(ECO_DIR)/$(CHANGE)/patch.tcl is missing"; exit 1; }
@@ -69,6 +70,9 @@ $(METAL)/base/$(DESIGN).odb: FORCE
 	@for file in $(BASE_SUMS_FILES) $(DESIGN).v $(DESIGN).spef; do \
 		cmp -s $(BASE_FINAL)/$$file $(@D)/$$file || cp $(BASE_FINAL)/$$file $(@D)/$$file; \
 	done
+	@mkdir -p $(METAL)/place
+	@cmp -s $(BASE_FINAL)/../place/scan_chains.rpt $(METAL)/place/scan_chains.rpt || \
+		cp $(BASE_FINAL)/../place/scan_chains.rpt $(METAL)/place/scan_chains.rpt
 
 # Net edits on the base, then the edited nets routed while every other wire is held
 $(METAL)/patch/$(DESIGN).odb: $(METAL)/base/$(DESIGN).odb $(ECO_DIR)/$(CHANGE)/patch.tcl flow/metal_change.tcl $(LAYOUT_INPUTS)
