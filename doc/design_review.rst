@@ -7,7 +7,8 @@ They worked concrete cases through it and recomputed its budgets, and reported o
 show with a failing case. Findings DR1 to DR14 came from that review. A second review of the plan
 later worked four more cases, R2-1 to R2-4, all of which held for the plan as it then stood. The plan
 for power recovery in release 1.1 was reviewed the same way, and its four findings are PR1 to PR4.
-The plan for the base of metal-only changes in release 1.2 gave ER1 to ER5.
+The plan for the base of metal-only changes in release 1.2 gave ER1 to ER5, and the plan for the
+first functional metal-only change, release 1.2.1, gave MC1 to MC5.
 Every fix below is in the specification, and each row names the test or run that covers it.
 
 .. list-table::
@@ -228,3 +229,56 @@ Every fix below is in the specification, and each row names the test or run that
        check keeps the clock tree and the wiring of every layer the patch does not need, and the
        rehearsal runs the clocks check and the clock targets.
      - the rehearsal's frozen, clocks and clock target results (record 08)
+   * - MC1
+     - The one spare flop with a reset (DFFASRHQNx1) resets asynchronously, while flags_q and
+       irq_enable_q reset synchronously. The equivalence check compares each register with its
+       reset, so bit 11 on that flop fails against the resynthesized RTL. Terms ORed in after the
+       existing drivers of rdata_q and irq_q also bypass the reset and the read qualification.
+     - serious
+     - Bit 11 uses plain spare flops, with the synchronous reset built from spare gates as a term in
+       front of D, and joins the existing read-data and interrupt logic after the read qualification
+       and the reset term. The RTL patch writes bit 11 in the same always blocks as bits 0 to 10.
+     - equiv and rtl checks of signoff/rajang_pcon_clk_switched.toml, the gate-level bench of the
+       changed netlist
+   * - MC2
+     - The stage stripped every edited net and routed it again on the patch's layers. Hanging a flop
+       on a cfg_clk leaf then rebuilt the whole leaf on M2 and M3 and moved the clock arrival of
+       every register already on it, where hold at FF is +8.1 ps and no cell may be added, and the
+       leaf's old layers joined the masks. A long net that gains a load fares the same.
+     - serious
+     - The stage keeps the wiring of an edited net and routes only its new connections, so a spare
+       flop's clock is a short branch from its leaf's wire. A net whose wiring cannot be kept is
+       named in the record and its paths are timed again at SS and FF.
+     - the change's frozen check (clock tree kept, every layer the change does not need frozen), its
+       slack and clocks checks, make metal_targets CHANGE=clk_switched
+   * - MC3
+     - The change's design description rewrote only the RTL paths, and the patch went to a copy that
+       held rtl/ alone, so sign-off ran the locked testbench. After a switch to half rate its
+       steady-state check finds FLAGS bit 11 unexpected and its clear writes 0x7FF, so rate_switch and
+       half fail. The bench already has twelve runs, and runs added as separate benches do not count
+       for coverage or mutants at a release.
+     - serious
+     - Make patches a copy of the testbench too, and the change's design description points at it.
+       The interrupt's checks go into the existing rate_switch, half and resets runs within 40 s, and
+       the testbench in the repository stays equal to the locked one.
+     - the change's bench, coverage and mutants checks under the release bars with
+       eco/clk_switched/tb.patch, make metal_bench and metal_unit with their _case targets in CI
+   * - MC4
+     - The base's configuration holds views/ to release 1.2's build, while the new write-data and
+       decode loads move the cfg input tables of release 1.2.1's Liberty beyond the rebuilt
+       tolerance. Whichever set views/ holds, one of the two configurations fails, and the record has
+       no rows for the change.
+     - moderate
+     - The change's views are committed in eco/clk_switched/views/ and held by its own rebuilt
+       entries, and its figures are recorded under its own name.
+     - the rebuilt and record checks of both configurations (eco/clk_switched/views/, the rows of
+       rajang_pcon_clk_switched in runs/signoff.csv)
+   * - MC5
+     - The reach and layout-target scripts take every spare_* instance as free. After the change
+       uses the clusters around the register block they still report every register within 20.9 um
+       of every kind, and count working cells as spares.
+     - moderate
+     - A change lists the cells it used, and the scripts count as spares only cells whose inputs are
+       on their cluster's ties and whose outputs are open. The record gives the reach that remains.
+     - make spare_reach on the changed layout with eco/clk_switched/spares_used.txt, and its failing
+       cases

@@ -92,8 +92,9 @@ dp_clk_is_half) within 3 cfg_clk cycles. While core_rst_n or dp_rst_n is low, th
 full-rate tap whatever its select, and it moves to the selected tap after the release.
 
 The core must run at full rate whenever the FRL or the DP side does, so a rate change follows a fixed
-order. The chip's control drives the selects, the resets and the PHYs, software polls STATUS through
-the register port between the steps, and all four taps keep running throughout.
+order. The chip's control drives the selects, the resets and the PHYs, and all four taps keep running
+throughout. Software waits between the steps by polling STATUS through the register port, or, from
+metal revision 1 on, for the rate-switch interrupt (below).
 
 From full to half rate:
 
@@ -119,6 +120,38 @@ This is the sequence of *Rajang-PCON ports and registers*, section Rate switch, 
 PHYs added. A wrong order does the chip no harm, but data are lost until the order is restored, and
 FLAGS shows it (frl_overflow when the FRL side runs faster than the core, dp_underflow when the DP
 side does).
+
+Waiting on the interrupt
+------------------------
+
+A die of metal revision 1 (release 1.2.1, REVISION[7:0] = 1) sets FLAGS bit 11, clk_switched, when
+either clock level in STATUS changes, and IRQ_ENABLE bit 11 passes it to reg_irq. Software sets
+IRQ_ENABLE bit 11 once, before the first switch. Each step that moves a select (steps 3 and 4 from
+full to half rate, steps 1 and 2 from half to full rate) then goes as follows:
+
+#. Software writes 0x00000800 to FLAGS, which clears bit 11 and leaves the other flags alone.
+#. The chip's control moves the select.
+#. Software waits for reg_irq, reads FLAGS to see that bit 11 raised it, and reads STATUS for the
+   level that the mux reached.
+
+The flag must be cleared before the select moves. A clear written after the switch has ended removes
+the switch's own event, and reg_irq then never rises. A clear that meets the event in the same cycle
+is harmless, because the set wins. reg_irq rises within 5 cfg_clk cycles of the end of the
+switch (3 for STATUS, one for the flag and one for reg_irq). It is the OR of every enabled flag, so a
+flag that is already set and enabled, such as frl_overflow after a wrong order, keeps it high, and
+software clears that flag first. Waits for STATUS.frl_locked still poll, since no flag marks a lock,
+and the wait for STATUS.alloc_applied in step 5 can use FLAGS bit 10 in the same way.
+
+The flag tells only that a level changed, so STATUS is read after each interrupt. Both levels can
+change within one step (both selects moved together, or both muxes leaving reset at half rate), and
+the one flag covers both. A reset also shows as a change: a core_rst_n or dp_rst_n pulse while that mux
+runs at half rate drops its level to 0 and raises it again after the release, and after a cfg reset
+at half rate the first levels that STATUS shows set the flag, even though no select moved. A select
+that reverses before its switch has ended may leave STATUS unchanged, and then no interrupt comes,
+so the wait needs a time-out, after which software reads STATUS.
+
+A die of metal revision 0 (release 1.2) reads 0 in bit 11 of both registers and ignores writes to
+it, so software that reads REVISION[7:0] = 0 polls STATUS as above.
 
 
 Resets
@@ -454,8 +487,10 @@ A change starts from the released base and never from a later checkout's layout:
    the new value, and ``patch.tcl`` moves the same bits with ``set_revision_bit``.
 4. ``make metal_change CHANGE=NAME`` applies the edits, routes only the edited nets while every
    other net and the clock trees are held as they are, and writes the GDS, netlists, parasitics and
-   views into ``build/metal_NAME``. ``splice/change.txt`` there lists the nets routed and the layers
-   they use, and so the masks that the change costs.
+   views into ``build/metal_NAME``. An edited net that only gains pins keeps its wiring and gets a
+   branch from it to the new pins, a hung flop's clock included, while a net that loses a pin is
+   routed again whole. ``splice/change.txt`` there lists the nets routed and the layers they use,
+   and so the masks that the change costs.
 5. Sign the change off with its own configuration, a copy of ``signoff/rajang_pcon_rev1.toml``
    with the change's folder and, under ``[frozen]``, every layer that ``change.txt`` does not name.
    Its frozen check holds the base layers, the clock tree, the pins, their order and the outline.
@@ -465,6 +500,16 @@ A change starts from the released base and never from a later checkout's layout:
 
 ``make rehearsal`` runs these steps with the change ``rev1`` (metal revision 1) on a scratch copy of
 the checkout's own layout. Record 08 gives its results. Its layout is not released.
+
+Release 1.2.1 is the first change made this way and released: metal revision 1 of base 1.2 (commit
+20309a5), with the base layers of release 1.2 unchanged. It is the change ``clk_switched`` in
+``eco/clk_switched``, built with ``make metal_change CHANGE=clk_switched BASE_COMMIT=20309a5`` and
+signed off with ``signoff/rajang_pcon_clk_switched.toml``. It adds the rate-switch interrupt (FLAGS
+and IRQ_ENABLE bit 11, see `Waiting on the interrupt`_) from spare cells next to the register block,
+and REVISION reads 0x00001201. The change rewires only cfg_clk logic. Its LEF and Liberty views are
+committed in ``eco/clk_switched/views/``, while views/ keeps those of release 1.2, and a chip built
+with release 1.2.1 takes the former. The four spare flops that the change uses are on no scan
+chain, so the chains are those of release 1.2 and those four flops are not covered by scan test.
 
 Hand-off views
 ==============
@@ -550,7 +595,10 @@ Figures of the delivered layout
 
 The figures below belong to one layout and are refreshed together with each delivery. They are
 those of the routed layout of commit f27fdcd (record 08), the candidate for release 1.2, whose
-spare cells and revision ties load no clock tree.
+spare cells and revision ties load no clock tree. Release 1.2.1 keeps them: its pins, clock insertion
+of frl_clk and dp_clk, power (45.9 mW) and IR drop (1.83%) are those below, and only cfg_clk changes,
+with 671 sinks instead of 667 and a skew of 6.2 ps instead of 5.1 ps at FF (record 09). Its views are
+in eco/clk_switched/views/.
 
 Clock insertion
 ---------------

@@ -249,6 +249,10 @@ next opportunity returns the new value. Values from the other domains reach the 
      - set within 6 cfg_clk cycles of the event in its domain. Events of one kind closer together
        than the toggle's round trip (about 20 cfg_clk cycles) may set the flag only once, which the
        sticky flag makes harmless.
+   * - FLAGS.clk_switched (bit 11)
+     - set one cfg_clk cycle after STATUS shows the new level. A read of FLAGS sampled at the first
+       edge at which a read of STATUS would return the new level still returns the old value of bit
+       11, and a read sampled one edge later returns it set.
    * - STATUS level (frl_locked, timing_match, clock selects)
      - within 3 cfg_clk cycles of the change
    * - counter and measured-value copies
@@ -299,7 +303,7 @@ Register map
    * - 0x014
      - REVISION
      - RO
-     - 0x00001200
+     - 0x00001200 or 0x00001201
      - base-layer and metal revision
    * - 0x020
      - SLOT_RANGE
@@ -513,6 +517,27 @@ Each bit is set by its event and cleared by writing 1 to it. Writing 0 leaves a 
      - RW1C
      - 0
      - the packer applied a triggered allocation
+   * - [11]
+     - clk_switched
+     - RW1C
+     - 0
+     - STATUS.core_clk_is_half or STATUS.dp_clk_is_half changed value (metal revision 1 on)
+
+Bit 11 is present from metal revision 1 (release 1.2.1) on. It is set at the end of the cfg_clk
+cycle in which STATUS.core_clk_is_half or STATUS.dp_clk_is_half, as the register block's
+synchronizers give them to STATUS, changes value. The register block finds the change by comparing
+each synchronized level with its value one cycle earlier, which gives the latency under `Status
+timing`_. Every change counts, whatever caused it:
+
+* a switch of either glitch-free mux,
+* a core or dp reset while that mux runs on its half-rate tap (the mux goes to its full-rate tap
+  while its domain's reset pin is low, so the level falls and later rises again),
+* the first half-rate level after a cfg reset, which STATUS shows as a change from its reset value
+  of 0.
+
+When both levels change in the same cycle the bit is set once. A set and a clear in the same cycle
+leave it set, as for bits 0 to 10 (see `Where requests meet`_). On metal revision 0 (release 1.2) the
+bit reads 0 and a write of 1 to it is ignored without an error.
 
 0x010 IRQ_ENABLE
 ----------------
@@ -531,6 +556,15 @@ Each bit is set by its event and cleared by writing 1 to it. Writing 0 leaves a 
      - RW
      - 0
      - bit i enables FLAGS bit i onto reg_irq
+   * - [11]
+     - enable
+     - RW
+     - 0
+     - enables FLAGS.clk_switched onto reg_irq (metal revision 1 on)
+
+Bit 11 is present from metal revision 1 (release 1.2.1) on and reads back as written. On metal
+revision 0 it reads 0, a write to it is ignored without an error, and FLAGS bit 11 never reaches
+reg_irq.
 
 0x014 REVISION
 --------------
@@ -557,14 +591,34 @@ Each bit is set by its event and cleared by writing 1 to it. Writing 0 leaves a 
    * - [7:0]
      - metal
      - RO
-     - 0
-     - metal revision of that base; 0 as the base layers are released
+     - 0 or 1
+     - metal revision of that base (table below)
 
 REVISION tells software which masks the die was made from. The base field is set in the RTL for
 each base-layer release. Each bit of the metal field is wired to one of a pair of tie cells in the
 base layers, so that a metal-only change can set it without new base layers (see the integration
 notes, section Metal-only changes). A write to REVISION is refused, as for every read-only
 register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - metal
+     - REVISION
+     - release
+     - change from the base layers
+   * - 0
+     - 0x00001200
+     - 1.2
+     - none, the base layers as released
+   * - 1
+     - 0x00001201
+     - 1.2.1
+     - FLAGS.clk_switched and IRQ_ENABLE bit 11, a rate-switch interrupt
+
+Both revisions read every other bit and address alike. Software tells them apart by REVISION[7:0]
+and uses bit 11 of FLAGS and IRQ_ENABLE only when it reads 1.
 
 0x020 SLOT_RANGE
 ----------------
@@ -957,6 +1011,10 @@ From half to full rate:
 1. Set core_clk_sel to 0 and wait for STATUS.core_clk_is_half = 0.
 2. Retrain the HDMI link to 12 Gbps, set dp_clk_sel to 0 and wait for STATUS.dp_clk_is_half = 0.
 3. Program and trigger the new allocation as in step 5 above.
+
+From metal revision 1 software can wait for FLAGS.clk_switched through reg_irq instead of polling
+STATUS in the steps that move a select (see *Rajang-PCON integration notes*, section Clock selects
+and rate switch).
 
 A wrong order sets FLAGS.frl_overflow (FRL faster than the core) or FLAGS.dp_underflow (DP faster
 than the core). The stream recovers once the order is restored: the receive path resynchronizes at

@@ -882,7 +882,9 @@ sent again after the reload.
 Status comes back in three ways: events as toggles through synchronizers into the sticky FLAGS
 register, levels (frl_locked, timing_match and the two clock selects) through synchronizers, and
 counters and measured values by a snapshot handshake that the cfg side repeats continuously. A read
-returns the latest copy at once.
+returns the latest copy at once. From metal revision 1 the register block also compares the two
+synchronized clock levels with their values of the cycle before and sets FLAGS.clk_switched on a
+change (see `Release 1.2.1`_).
 
 REVISION (0x014) gives the base-layer release (0x12 for release 1.2) and an 8-bit metal revision.
 The base field is a constant of the RTL. Each metal bit is the output of a wrapper, rev_tie, that
@@ -1723,14 +1725,139 @@ Metal-only changes
 
 A metal-only change starts from the released base, rebuilt from its release commit and held to the
 sums of its database, DEF and GDS that the release commits, and rewires spare and tie cells only.
-The edited nets lose their wires and are routed again in a session where every other net is special
-wiring, so that the router cannot move a neighbour or a clock trunk, and their new wiring is spliced
-into the base. Every cell, place and fill stays. A spare flop is hung on the nearest ungated leaf
+The edited nets are routed in a session where every other net is special wiring, so that the router
+cannot move a neighbour or a clock trunk, and their new wiring is spliced into the base. An edited
+net that only gains pins keeps its wiring, and the router adds a branch to the new pins from the
+nearest pin already on it. A net that loses a pin is routed again whole, and the change's record
+names it, with the paths through it timed again at SS and FF. Every cell, place and fill stays. A spare flop is hung on the nearest ungated leaf
 of its domain (see `Spare cells`_), and the clock targets are measured again. The change's own
 sign-off holds the base layers, the clock tree, the pins, their order, the outline and the wiring
 of every layer that the change does not need. Moving a metal revision bit from one tie to the other
 reroutes one net between two cells that stand side by side, on M1 to M3. The procedure is in the
 integration notes, section Metal-only changes.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is metal revision 1 of base 1.2 (commit 20309a5), and the first functional change
+made on metal alone. It adds a rate-switch interrupt, so that software can wait for each step of the
+rate switch instead of polling STATUS: FLAGS bit 11 (clk_switched) is set when either clock level in
+STATUS changes, and IRQ_ENABLE bit 11 passes it to reg_irq (see *Rajang-PCON ports and registers*,
+sections 0x00C FLAGS and 0x010 IRQ_ENABLE). REVISION reads 0x00001201. The base layers are those of
+release 1.2, and no cell is added, moved or resized.
+
+The net edits are in ``eco/clk_switched/patch.tcl``. The same change in the RTL,
+``eco/clk_switched/rtl.patch``, widens FLAG_BITS of regs from 11 to 12, so that bit 11 is written in
+the same always blocks as bits 0 to 10, adds the edge detect ``half_levels_q`` and sets
+METAL_REVISION to 1. The change uses 4 spare flops and 19 spare gates of the four clusters nearest
+the register block, spare_5_4, spare_4_4, spare_5_3 and spare_6_4, which stand 12 to 40 um from it.
+Write strobes, read selects, write data and reset terms are taken from nets that the netlist already
+has. The cells form five groups.
+
+Edge detect. Two flops, spare_4_4_flop and spare_4_4_scan_flop (``half_levels_q[0]`` and ``[1]``),
+load the synchronized half-rate levels of core_clk and dp_clk in every cycle. The synchronizer's last
+stage gives only the complement of each level, so each flop loads it through an inverter. An XNOR2
+and an XOR2 compare each level with the flop's value of the cycle before, and a NAND2 of the two
+compares gives the change. We keep both compares in spare_4_4, which has one XNOR2, so the dp level
+is compared by its XOR2, with the level's true value against the flop's inverted output. The two
+flops need no reset. The synchronizer holds both levels at 0 during a cfg reset and the flops follow
+it, so the first half-rate level after the reset shows as a change, as the register map specifies.
+
+Flag. spare_5_4_flop holds ``flags_q[11]``. Its D is::
+
+   D = ~reset & (change | (flag & ~clear))
+
+where reset is the register block's synchronous cfg reset and the clear is the existing FLAGS write
+strobe ANDed with write data bit 11. An AOI21 forms the
+held flag (flag AND NOT clear) from the flop's inverted output, a NOR2 joins it with the change, and
+a second NOR2 applies the reset. The set thus wins over a clear and the reset over both, as for bits
+0 to 10.
+
+Enable. spare_5_4_scan_flop holds ``irq_enable_q[11]``. Bits 0 to 10 sit in the configuration bank
+behind its clock gate, but the spare flop hangs on an ungated cfg_clk leaf, so its D carries the
+bank's load condition instead. A NOR2, an inverter and an OAI21 combine the bank's existing load and
+hold terms for IRQ_ENABLE (the nets that already feed bits 0 to 10, the reset included) with write
+data bit 11. The flop therefore changes only where bits 0 to 10 can, on a write of IRQ_ENABLE and
+in a cfg reset, and the bank's clock gate is not used.
+
+Interrupt. A NOR2 of the flag's and the enable's inverted outputs gives flag AND enable. An AOI21
+joins it with the reset term and the existing interrupt term of bits 0 to 10, which the patch moves
+from the D pin of ``irq_q`` to the AOI21, and an inverter drives that D pin with the result.
+
+Read data. Flag and enable are selected onto read data bit 11 with the existing FLAGS and IRQ_ENABLE
+read selects by two NOR2 functions. The NOR2s of the four clusters serve the flag, the enable and
+the interrupt, so these two are an OAI21 and an AOI21 with one input tied high. A further OAI21
+applies the read qualification, which already includes the reset, and an inverter and a NAND2 OR
+the result into the existing read data of bit 11 in front of ``rdata_q[11]``. The patch moves that
+read data from the D pin of ``rdata_q[11]`` to the inverter.
+
+Revision. Bit 0 of the metal revision moves from its low tie to its high tie.
+
+The cells as built, with the existing nets that each one takes:
+
+======================  ================================================  ==========================================
+cell                    function                                          existing nets
+======================  ================================================  ==========================================
+spare_4_4_inv1, inv4    true synchronized levels of core and dp           u_regs/_0716_, u_regs/_0717_
+spare_4_4_flop          half_levels_q[0]                                  cfg_clk leaf clknet_leaf_14__0036_
+spare_4_4_scan_flop     half_levels_q[1]                                  cfg_clk leaf clknet_leaf_14__0036_
+spare_4_4_xnor2, xor2   each level against its previous value
+spare_4_4_nand2         the change (set term)
+spare_5_4_aoi21         flag AND NOT clear                                u_regs/_1356_ (FLAGS write), net2858 (wdata 11)
+spare_5_4_nor2          set OR held flag, inverted
+spare_4_4_nor2          reset term, D of the flag                         net1794 (cfg reset)
+spare_5_4_flop          flags_q[11]                                       cfg_clk leaf clknet_leaf_11__0036_
+spare_5_3_nor2          hold term of the enable                           u_regs/_1441_
+spare_5_3_inv1          hold term inverted
+spare_5_4_oai21         D of the enable                                   u_regs/_1442_, u_regs/_1527_ (wdata 11 inverted)
+spare_5_4_scan_flop     irq_enable_q[11]                                  cfg_clk leaf clknet_leaf_11__0036_
+spare_6_4_nor2          flag AND enable
+spare_4_4_aoi21         joined to the existing interrupt term             u_regs/_2862_, u_regs/_3366_
+spare_5_4_inv4          D of irq_q
+spare_5_3_oai21         flag at the FLAGS address (B tied high)           u_regs/_1349_
+spare_5_3_aoi21         enable at the IRQ_ENABLE address (A2 tied high)   u_regs/_1343_
+spare_4_4_oai21         read qualification                                u_regs/_2202_
+spare_5_4_inv1          existing read data of bit 11, inverted            u_regs/_2339_
+spare_5_4_nand2         D of rdata_q[11]
+======================  ================================================  ==========================================
+
+The edit touches 45 nets. Fifteen existing nets keep their wiring and gain a branch, the two clock
+leaves among them (2.8 and 9.6 um of new wire). Seven nets lose a pin and are routed again whole: the
+low ties of the four clusters, the net of metal revision bit 0, and u_regs/_2339_ and u_regs/_3366_,
+whose only loads move to the new gates. Twenty-three nets are new. The new wiring is 779 um on M2 and
+M3, with V1 cuts and M1 landings at the pins. Because u_regs/_2339_ ran on M4 in the base, removing it
+changes the V3 and M4 masks as well, so release 1.2.1 needs the masks of M1 to M4 and V1 to V3, and
+every layer from V4 up keeps the base's wiring. cfg_clk has 671 sinks (667 in the base); its skew stays
+5.8 ps at SS in full and half and as scan_cfg_clk in shift, and goes from 5.1 to 6.2 ps at FF, with the
+latest sink now spare_4_4_flop.
+
+The four flops hang on the nearest ungated cfg_clk leaf. Each clock is a short branch from that
+leaf's existing wire, so the registers already on the leaf see only the delay that the added load
+costs, within the leaf reach of `Spare cells`_. cfg_clk's insertion and skew are measured again in
+full and half, and as scan_cfg_clk in shift (``make metal_targets CHANGE=clk_switched``). Like every
+spare flop, the four stay off the scan chains, so the change's registers are not covered by scan
+test, which the README lists. The new wiring keeps to the lowest layers that reach, and the record
+names every layer whose mask the change needs, with the nets on it.
+
+A spare that a change uses is a spare no more. ``eco/clk_switched/spares_used.txt`` lists the 23
+cells, and the reach and spare-count scripts count as spares only cells whose inputs are still on
+their cluster's ties and whose outputs are open. The reach that remains around the register block is
+given in the record.
+
+The change is judged by its own sign-off configuration, ``signoff/rajang_pcon_clk_switched.toml``,
+with the locked limits and every check: the bench with the change's test patch, gate simulation of
+the changed netlist, coverage and mutants of the changed RTL, equivalence with the patched RTL
+resynthesized, rtl, frozen, timing in full, half and shift at SS, TT and FF, layout, DRC and LVS, its
+views held by rebuilt, and its own rows in the record. make applies ``rtl.patch`` and
+``eco/clk_switched/tb.patch`` to copies of the RTL and the testbench, and the change's design
+description points at those copies. The released RTL, testbench and scripts stay as they are, so
+make still builds and signs off release 1.2. The frozen check keeps the base layers, pins, pin order,
+outline and clock tree, with the four spare flops that become cfg_clk sinks excepted by name, and
+the wiring of every layer that the change does not need. The bench keeps its twelve runs and its
+40 s. The interrupt's checks (a set at each switch, a clear by writing 1, a set winning over a
+clear, the enable and reg_irq, each domain's reset and a cfg reset) go into the existing
+rate_switch, half and resets runs, so that the bench alone covers the new lines and catches their
+mutants. The change's views are committed in ``eco/clk_switched/views/``.
 
 Scan
 ----
