@@ -20,21 +20,29 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2 is commit 20309a5, signed off (record 08 in runs/), the base for metal-only changes.
-Its base layers hold 37 clusters of spare cells, 555 cells in all, and a REVISION register (0x014)
-whose 8-bit metal revision is wired to pairs of tie cells, so that a fix found after the masks are
-made can be made on metal alone and read back by software. The crossing reset test that release 1.2
-adds found two faults of the RTL, both fixed. The metal-only change stage rebuilds the base from its
-release commit, holds it to the sums of its database, DEF and GDS that the release commits
-(runs/base_sums.txt), and routes only the edited nets while every other net and the clock trees stay
-as they are. Its rehearsal, metal revision 1 on a scratch copy of this layout, passed the sign-off
-command's frozen, equiv, rtl, routing, slack and clocks checks with every clock target equal to the
-base's. `make signoff SIGNOFF_FLAGS="-j 12 --release"` from a clean checkout of 20309a5, with an
-empty HOME, rebuilt the layout with the database, DEF and GDS equal to the committed sums, passed
-every own script (24 steps), and ended with SIGNOFF PASS under the release bars (30 checks passed in
-full, half and shift at SS, TT and FF, the committed views and the record among them; 155 minutes). runs/signoff.csv comes from a record run of the
-sign-off command on a clean-clone build of commit f27fdcd, whose RTL, constraints and flow 20309a5
-keeps.
+Release 1.2.1 is metal revision 1 of base 1.2: a rate-switch interrupt, FLAGS and IRQ_ENABLE bit 11
+(clk_switched), wired from 4 spare flops and 19 spare gates on metal alone, with the base layers of
+release 1.2 unchanged and REVISION reading 0x00001201 (record 09 in runs/). Its record run passed
+every check of its sign-off configuration, and its release run from a clean checkout is in record 09. Its net
+edits are eco/clk_switched/patch.tcl, its RTL and test edits are patches in the same folder that make
+applies to copies, and its sign-off configuration is signoff/rajang_pcon_clk_switched.toml with its
+own views in eco/clk_switched/views/ and its own rows in runs/signoff.csv. `make change_signoff
+CHANGE=clk_switched` builds the base from the release commit in eco/clk_switched/base_commit, holds it
+to that commit's sums, makes the change, runs the change's own scripts and then its sign-off. The
+change needs the masks of M1 to M3 and their vias, and of V3 and M4 for one net whose old wiring it
+removes; every layer from V4 up keeps the base's wiring (the frozen check).
+
+Release 1.2 is commit 20309a5, signed off (record 08), the base for metal-only changes: 37 clusters of
+spare cells, 555 cells in all, and a REVISION register (0x014) whose 8-bit metal revision is wired to
+pairs of tie cells. The metal-only change stage rebuilds the base from its release commit, holds it to
+the sums of its database, DEF and GDS that the release commits (runs/base_sums.txt), and routes only
+the edited nets while every other net and the clock trees stay as they are. From release 1.2.1 on, a
+net that only gains pins keeps its wires and gets a branch to the new pins; a net that loses a pin is
+routed again whole and named in the change's record. `make signoff SIGNOFF_FLAGS="-j 12 --release"`
+from a clean checkout of 20309a5, with an empty HOME, rebuilt the layout equal to the committed sums
+and ended with SIGNOFF PASS under the release bars (155 minutes). Release 1.2 still builds and signs
+off from this checkout with `make signoff`, since its RTL, testbench, scripts, views/ and record rows
+are unchanged.
 
 Release 1.1 is commit 1b9c29f (record 07) and release 1.0 is commit 52d5b94 (record 06). A
 checkout of either still builds and signs off that release with its own outline and flow, since
@@ -42,28 +50,30 @@ every figure and script it needs is in it.
 
 The flow builds the routed layout, its GDS and the hand-off views in about 20 minutes, and the own
 scripts of `make signoff` take about 30 more before the sign-off command's run. The block is one
-flat level, so the sign-off timing is the flat timing.
+flat level, so the sign-off timing is the flat timing. The figures below are release 1.2.1's, on the
+changed layout; where release 1.2's differ, they follow in parentheses.
 
-| target (specification) | measured | source | state |
+| target (specification) | measured, release 1.2.1 (release 1.2) | source | state |
 |---|---|---|---|
-| power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power) | sign-off power, record run of f27fdcd | met |
-| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps | sign-off bench on the RTL of f27fdcd | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +57.6 ps (full, SS), +372.2 ps (half), +372.2 ps (shift); hold +8.1 ps (worst, FF), +26.7 ps (SS) | sign-off slack, record run of f27fdcd | met |
-| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 257.6 ps, dp 296.9 ps (full, SS); dp 281.7 ps (half) | scripts/clock_targets.tcl, record layout | met |
-| skew at most 80 ps per domain, and per scan domain in shift | at most 35.2 ps (core_clk and scan_core_clk), frl_clk 10.4 ps, dp_clk 10.7 ps, cfg_clk 5.8 ps | scripts/clock_targets.tcl, record layout | met |
+| power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power); 45.88 mW in 1.2 | sign-off power, record run of 1.2.1 (clean clone of 7df1840) | met |
+| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the change's checks in 16.9 s of the 40 s | sign-off bench on the changed RTL with the change's testbench, record run of 1.2.1 | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +57.5 ps (full, SS; +57.6), +372.2 ps (half and shift); hold +8.1 ps (worst, FF), +26.7 ps (SS) | sign-off slack, record run of 1.2.1 | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 257.6 ps, dp 296.9 ps (full, SS); dp 281.7 ps (half), as in 1.2 | scripts/clock_targets.tcl on the changed layout | met |
+| skew at most 80 ps per domain, and per scan domain in shift | at most 35.2 ps (core_clk and scan_core_clk), frl_clk 10.1 ps (10.4), dp_clk 10.7 ps; cfg_clk 5.8 ps at SS in full and half and as scan_cfg_clk in shift, 6.2 ps at FF (5.1), 671 sinks (667) | scripts/clock_targets.tcl on the changed layout | met |
 | outline 1.6:1, long side east-west, die at most 33,600 um2 | die 225.07 x 140.67 um (1.600:1, 31,661 um2), core 220.75 x 136.35 um, as in release 1.1 | scripts/layout_targets.py, sign-off goals | met |
 | utilization 54%, spares counted | 54.4% of 30,100 um2 | scripts/layout_targets.py | met |
 | SLVT at most 32% of cells | 0.5% | scripts/layout_targets.py | met |
 | signals on M1 to M7 | nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
-| static IR drop at most 3% per rail | 1.83% (12.8 mV), an estimate with the specification's macro power | sign-off ir, record run of f27fdcd | met |
-| DRC with the kit's deck | 0 markers beyond the 31,824 of rules that stock blocks break, in 69 of 345 windows | sign-off drc, release run of 20309a5 | met |
-| testbench coverage 90% of lines and branches | 98.6% lines, 97.3% branches | sign-off coverage on the RTL of f27fdcd | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off mutants on the RTL of f27fdcd | met, two survivors |
-| timing models of each mode and corner within 5 ps of flat timing at every port | worst 1.83 ps (shift, SS, scan_in[5]) | make abstract_check, record layout | met |
-| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4971 ns, dp 0.7973 ns (narrowest over SS and FF) | make mux_sdf, record layout | met |
-| spare cells, about 1% of the placed cells, a cluster of each kind within about 20 um of every register | 555 (1.04%) in 37 clusters, 80.9 um2, 0.79 uW leakage at TT; every register within 19.9 um of each kind | scripts/layout_targets.py, make spare_reach | met |
-| REVISION reads the base and metal revision | 0x00001200 on the RTL and on the routed netlist, 0x00001201 after the rehearsal's change | tests/regs, make gate_revision, make rehearsal | met |
+| static IR drop at most 3% per rail | 1.83% (12.8 mV), an estimate with the specification's macro power | sign-off ir, record run of 1.2.1 | met |
+| DRC with the kit's deck | 0 markers beyond the 31,825 (31,824) of rules that stock blocks break, in 69 of 345 windows, 8 of which hold new wiring; a second draw (seed 2) also 0, 6 windows on new wiring | sign-off drc, record run of 1.2.1 and a seed-2 run; scripts/change_windows.py | met |
+| testbench coverage 90% of lines and branches | 98.8% lines, 97.4% branches (98.6%, 97.3% in 1.2) | sign-off coverage on the changed RTL with the change's testbench | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20, the same two survivors as release 1.2 | sign-off mutants on the changed RTL with the change's testbench | met, two survivors |
+| timing models of each mode and corner within 5 ps of flat timing at every port | worst 1.84 ps (shift, SS, scan_in[5]); 1.83 ps in 1.2 | make abstract_check on the changed layout and its views | met |
+| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4971 ns, dp 0.7973 ns (narrowest over SS and FF), as in 1.2 | make mux_sdf on the changed layout | met |
+| spare cells, about 1% of the placed cells, a cluster of each kind within about 20 um of every register | 532 of 555 still spares (1.00% of placed cells), 23 used by release 1.2.1; in 1.2 every register within 19.9 um of each kind, after 1.2.1 473 to 986 of the register block's 1,237 registers are beyond 20.9 um of a NAND2, NOR2, inverter, AOI21, OAI21 or flop (record 09) | scripts/layout_targets.py, make spare_reach CHANGE=clk_switched | met for 1.2; reach reduced by the change, as expected |
+| REVISION reads the base and metal revision | 0x00001201 on the changed RTL and routed netlist (0x00001200 in 1.2) | tests/regs with regs_test.patch, make gate_revision METAL_REVISION=1 | met |
+| metal-only change: cells added, removed, moved, resized; nets rerouted; masks | 0 added, 0 moved, 0 resized, 1 removed (the revision bit's low tie, left unconnected); 45 nets routed, 15 of them keeping their wires; masks M1, V1, M2, V2, M3, V3, M4 | sign-off frozen, splice/change.txt | met |
 
 The placed layout has 53,350 cells with the spares and 52,795 without them (scripts/cell_kinds.py),
 against 53,418 in release 1.1.
@@ -134,18 +144,28 @@ clean checkout. Open: what the list below gives.
 - The placed cell count is 52,795 without the spares (53,350 with them), above the plan's 50,000,
   mostly because the deframer, the FRL receive and the crossings came out of synthesis above their
   estimates.
-- Full-rate setup at SS is +57.6 ps, against +91.4 ps in release 1.1. The worst paths now run from
-  the packer allocator's pending_valid_q through 26 levels to its upcoming eligible registers, where
-  release 1.1's ran in the deframer's timing unit. Neither the allocator nor the deframer changed,
-  so the placement around the spare clusters and tie pairs is the likely cause; it was not analysed
-  further.
-- The metal-only change stage destroys each edited net's wiring and routes the net again whole. A
-  spare flop hung on a leaf therefore reroutes the whole leaf net and its cluster's tie nets, which
-  in a scratch trial on a spare build reached M4 and M5, so a change can cost more masks than its
-  new wires need. The stage reads the changed layout back from DEF, so properties of the database,
-  such as the spare count that the flow's stages check, are not carried into it, and with
-  BASE_COMMIT the stage's own scripts and constraints come from the current checkout, not from the
-  release.
+- Full-rate setup at SS is +57.5 ps in release 1.2.1 (+57.6 ps in 1.2), against +91.4 ps in release
+  1.1. Record 09 traces the loss: a hold pad that the clock tree stage put on the line buffer's
+  write-word select (first_address[0], about 500 mux selects) left every bank input at +0.25 ps, so
+  the route stage's repair resized the whole design and gave the allocator's SLVT cells away, and the
+  allocator's two registers now part higher in the clock tree. The fix for the next base (a write-word
+  select register for each bank, and every bank input held to the route margin at the clock tree
+  stage) was not built, because a metal-only change cannot take it.
+- The metal-only change stage keeps the wiring of a net that only gains pins, but routes a net that
+  loses a pin again whole. In release 1.2.1 that is seven nets: the four clusters' low ties, the net of
+  metal revision bit 0, and u_regs/_2339_ and u_regs/_3366_, whose only loads moved to spare gates.
+  u_regs/_2339_ ran on M4 in the base, so the change needs the V3 and M4 masks for its removal. The
+  paths through all seven were timed again at SS and FF in every mode (make metal_paths, record 09).
+  The stage reads the changed layout back from DEF, so properties of the database, such as the spare
+  count that the flow's stages check, are not carried into it (the spare check takes the count from
+  the base's DEF), and with BASE_COMMIT the stage's own scripts and constraints come from the current
+  checkout, not from the release.
+- The four spare flops that release 1.2.1 uses (flags_q[11], irq_enable_q[11] and half_levels_q) are
+  off the scan chains, as every spare flop is, so their registers have no scan test.
+- After release 1.2.1, 473 to 986 of the register block's 1,237 registers lie beyond 20.9 um of a
+  spare NAND2, NOR2, inverter, AOI21, OAI21 or plain flop, since the change used the nearest clusters;
+  the next cluster out (spare_4_3, spare_5_3, spare_6_4) is 27 to 49 um away. make spare_reach prints
+  the reach that is left for a change's layout instead of holding it to the base's bound.
 - Release 1.1's GDS carries the writer's time stamps, so a base rebuilt from it cannot be held to
   sums. Metal-only changes start from release 1.2.
 - The leaf reach of spare_3_0, in the channel between banks 0 and 1 where every register is gated,
@@ -154,6 +174,13 @@ clean checkout. Open: what the list below gives.
 - In the record run, reset_bounce on the routed netlist (make gate_bench) was stopped by its 900 s
   limit after 26 of its 29 points had passed, with the other lanes of make signoff beside it. The
   limit is now 1,800 s, and gate_bench passed in 1,273 s in the release run.
+- Shifting the rate_switch run's wrong-order switch by 0 to 400 ns makes the released bench fail at 6
+  of 16 offsets, on the RTL of release 1.2 too: the DP receiver model reports lines that differ from
+  the ones sent. Either the design or the monitor mishandles the abort after an FRL overflow at those
+  phases. It is not fixed, and the run keeps its released timing (record 09).
+- No mutant of the sign-off's draw lands on release 1.2.1's new RTL lines; 21 hand-made mutants of
+  those lines, run in the simulator and not kept in the repository, were all caught by the patched
+  bench (record 09).
 - The DRC runs on a fifth of the die's 10 um windows.
 
 ## Building and testing
@@ -166,7 +193,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, every unit test, the sign-off command's lock, design,
+It runs the reference model's self-test, every unit test, release 1.2.1's patched bench and register
+test on its RTL and their failing cases on the base RTL, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the flow through placement, the floorplan check and its failing
 case, the equivalence check of the placed netlist against the synthesized one and its failing case, and the sign-off
 command's early check of the placed design in all three modes. Single steps:
@@ -195,5 +223,9 @@ command's early check of the placed design in all three modes. Single steps:
 | `make metal_change CHANGE=NAME [BASE_COMMIT=SHA]`, `make metal_targets CHANGE=NAME` | a metal-only change of eco/NAME on the released base, to GDS and views in build/metal_NAME; its clock targets |
 | `make rehearsal` | metal revision 1 on a scratch copy of the layout, with its clock targets, its REVISION read and its sign-off (frozen, equiv, rtl, routing, slack, clocks) |
 | `make signoff` | the layout to GDS and the views, the base sums, every own script in four lanes side by side, then the whole sign-off run |
+| `make change_signoff CHANGE=clk_switched` | release 1.2.1 from the base of its release commit: the base rebuilt and held to its sums, the change, its own scripts on the changed layout in four lanes, then its sign-off run (scripts/change_signoff.sh) |
+| `make metal_bench`, `make metal_unit`, `make metal_bench_case`, `make metal_unit_case` (with CHANGE=NAME) | a change's patched bench and register test on its RTL; the same on the base RTL, where every new check must fail |
+| `make metal_paths CHANGE=NAME`, `make metal_release_views CHANGE=NAME` | the worst setup and hold path through every edited net in each mode at SS and FF; the change's LEF and timing models copied to eco/NAME/views |
+| `make spare_use_case` | each spare script on a copy with one spare put to use that no list names, which must fail, and with the list |
 
 build/ holds every result; it may be a link to a cache folder outside the checkout.
