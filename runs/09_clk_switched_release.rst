@@ -311,9 +311,41 @@ flow's timer, hold +8.1 ps on scan paths at FF).
 Release run
 -----------
 
-``make change_signoff CHANGE=clk_switched SIGNOFF_FLAGS="-j 12 --release"`` runs from a clean checkout
-of the commit that holds this record, the change's views and its rows of runs/signoff.csv, with an
-empty HOME. Its result is added below once it has run.
+``make change_signoff CHANGE=clk_switched SIGNOFF_FLAGS="-j 12 --release"`` ran from a clean checkout
+of commit 7a47531, which holds this record, the change's views and its rows of runs/signoff.csv, with
+an empty HOME, in 174 minutes. The checkout was cloned at commit 93c9904 and brought to 7a47531 with no
+local change before the change stage; the base's build from 20309a5 ran in it from an empty build
+folder (19 minutes) and matched runs/base_sums.txt. The changed DEF and GDS were byte-equal to the
+record build's. All 29 own steps passed, among them base_check and its case, the clock and layout
+targets, metal_paths, the spare scripts and their cases, the timing models, both clock muxes, scan
+shift, the four-state reset run, the gate-level bench (reset_bounce and rate_switch, 1,244 s), REVISION
+0x00001201, and the change's bench and register tests with their cases on the base RTL. The sign-off
+command ended with SIGNOFF FAIL on one check:
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 5638 s
+   PASS  equiv        6 of 6 items passed, 5711 s
+   PASS  gatesim      24 of 24 items passed, 5727 s
+   PASS  coverage     3 of 3 items passed, 5776 s
+   PASS  drc          3 of 3 items passed, 5841 s
+   PASS  mutants      2 of 2 items passed, 6018 s
+   FAIL  rtl          5 of 6 items passed, 6213 s
+           fail registers: 458 of 14175 registers' next states differ from the RTL: u_frl_fifo.rs_in_data[0], ...
+           note: 628 registers of the RTL have no partner: u_regs.half_levels_q[0], u_rs_dec.u_syndrome.sum_q[126], ...
+   PASS  clocks       36 of 36 items passed, 6926 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL rajang_pcon_clk_switched (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults
+
+In this run the rtl check read the RTL a second time, about 90 minutes in, by a different path (its
+folder holds read_slang-optimised beside the reads of the record run), which counted 14,175 registers
+instead of 14,881 and left 628 of them without a partner in the netlist, the four spare flops' RTL
+registers among them. The machine was loaded at the time: the sign-off's three Verilator builds, and a
+CI run that was started beside it. ``signoff run signoff/rajang_pcon_clk_switched.toml --only rtl -j 2``
+on the same checkout and build, with nothing else running, passed in 573 s (7 of 7 items, 18 of 45,343
+compare points on random cycles), as the record run and the development run did. So the inputs prove
+equal, but release 1.2.1 is not signed off under the release bars: the release run has to be repeated
+on an otherwise idle machine.
 
 Not checked
 -----------
@@ -343,6 +375,8 @@ Not checked
   what was sent), in both simulators. Either the design or the DP monitor mishandles the abort after
   an FRL overflow at those phases. It was found by this probe, is not fixed, and the change's patch
   keeps the run's timing as released.
+- The release run failed on the rtl check alone (above); the rtl check was run again alone, not the
+  whole release run.
 - The rtl check leaves 18 of 45,343 compare points to random cycles, as for release 1.2.
 - The analysis of the setup margin built no fix; its trial layout was not signed off.
 - The two DRC draws cover 14 windows with new wiring; the cells of spare_4_4, spare_5_3 and spare_6_4

@@ -32,13 +32,15 @@ record, run                            commit            stage        WNS (ps)  
 08_metal_base_release, rehearsal       f27fdcd           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 08_metal_base_release, SIGNOFF PASS    20309a5           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 09_clk_switched_release, record run    7df1840           sign-off     +57.5 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
+09_clk_switched_release, release run   7a47531           sign-off     +57.5 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first gated layout of record 07 was built before commit 1d22bf4, at an ECO hold margin of 5 ps.
 The rehearsal of record 08 is metal revision 1 on a scratch copy of the record layout; its figures
 are the change's own sign-off.
-The record run of record 09 is release 1.2.1, metal revision 1 of base 1.2, signed off with its own
-configuration; its 23 used spares are counted in the cells.
+The record run of record 09 is release 1.2.1, metal revision 1 of base 1.2, judged by its own
+configuration; its 23 used spares are counted in the cells. Its release run passed 30 checks and
+failed the rtl check, which passed when run again alone on the same checkout (record 09).
 The first run of record 06 is the RTL of record 05 with the flow timing every mode; the router's
 count of that run was not kept. From record 06 on, the flow times every mode, and its worst setup
 at SS and hold at SS and FF are given for each mode. The hold figures at FF include the scan inputs, which the sign-off times in

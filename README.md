@@ -22,8 +22,14 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 Release 1.2.1 is metal revision 1 of base 1.2: a rate-switch interrupt, FLAGS and IRQ_ENABLE bit 11
 (clk_switched), wired from 4 spare flops and 19 spare gates on metal alone, with the base layers of
-release 1.2 unchanged and REVISION reading 0x00001201 (record 09 in runs/). Its record run passed
-every check of its sign-off configuration, and its release run from a clean checkout is in record 09. Its net
+release 1.2 unchanged and REVISION reading 0x00001201 (record 09 in runs/). Its candidate is commit
+7a47531. Its record runs passed every check of its sign-off configuration. `make change_signoff
+CHANGE=clk_switched SIGNOFF_FLAGS="-j 12 --release"` from a clean checkout of 7a47531 with an empty
+HOME rebuilt the base from 20309a5 equal to its committed sums, passed all 29 own steps and 30 checks
+of the sign-off command, and failed its rtl check (174 minutes): under load the check read the RTL a
+second time by another path and left 628 registers without a partner. The rtl check run again alone
+on the same checkout passed (7 of 7 items), so release 1.2.1 is not yet signed off under the release
+bars, and its release run is to be repeated on an otherwise idle machine. Its net
 edits are eco/clk_switched/patch.tcl, its RTL and test edits are patches in the same folder that make
 applies to copies, and its sign-off configuration is signoff/rajang_pcon_clk_switched.toml with its
 own views in eco/clk_switched/views/ and its own rows in runs/signoff.csv. `make change_signoff
@@ -56,7 +62,7 @@ changed layout; where release 1.2's differ, they follow in parentheses.
 | target (specification) | measured, release 1.2.1 (release 1.2) | source | state |
 |---|---|---|---|
 | power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power); 45.88 mW in 1.2 | sign-off power, record run of 1.2.1 (clean clone of 7df1840) | met |
-| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the change's checks in 16.9 s of the 40 s | sign-off bench on the changed RTL with the change's testbench, record run of 1.2.1 | met |
+| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the change's checks in 16.9 s of the 40 s | sign-off bench on the changed RTL with the change's testbench, record run of 1.2.1 and release run of 7a47531 | met |
 | setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +57.5 ps (full, SS; +57.6), +372.2 ps (half and shift); hold +8.1 ps (worst, FF), +26.7 ps (SS) | sign-off slack, record run of 1.2.1 | met |
 | insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 257.6 ps, dp 296.9 ps (full, SS); dp 281.7 ps (half), as in 1.2 | scripts/clock_targets.tcl on the changed layout | met |
 | skew at most 80 ps per domain, and per scan domain in shift | at most 35.2 ps (core_clk and scan_core_clk), frl_clk 10.1 ps (10.4), dp_clk 10.7 ps; cfg_clk 5.8 ps at SS in full and half and as scan_cfg_clk in shift, 6.2 ps at FF (5.1), 671 sinks (667) | scripts/clock_targets.tcl on the changed layout | met |
@@ -86,10 +92,13 @@ ring, 25.5 mW in all). That added share does not follow the clock and cannot be 
 and 08 split the figure by kind of cell (scripts/power_by_kind.py). Power and IR drop
 are estimates, because the macros' Liberty is typical only.
 
-Closed at release 1.2: the spare cells and their reach, the REVISION register with its metal
-revision ties, the crossing reset test and its two fixes, the metal-only change stage with the base
-sums and the rehearsal, every target of release 1.1 on the same outline, and the release run from a
-clean checkout. Open: what the list below gives.
+Closed at release 1.2.1: the interrupt on metal alone with its RTL, test and specification, the
+stage that keeps the wiring of nets that only gain pins (make rehearsal passed again with it), the
+change's own views and record rows, spares that count only while unused, every target of release 1.2
+measured again on the changed layout, and the analysis of release 1.2's setup margin. Open: the
+release run of release 1.2.1 under the release bars (its rtl check, above), and what the list below
+gives. Closed at release 1.2: the spare cells and their reach, the REVISION register, the crossing
+reset test and its two fixes, the metal-only change stage with the base sums, and its release run.
 
 ## Known weaknesses
 
@@ -181,6 +190,9 @@ clean checkout. Open: what the list below gives.
 - No mutant of the sign-off's draw lands on release 1.2.1's new RTL lines; 21 hand-made mutants of
   those lines, run in the simulator and not kept in the repository, were all caught by the patched
   bench (record 09).
+- The release run of release 1.2.1 failed the sign-off's rtl check, which under load read the RTL a
+  second time by another path and found 628 registers without a partner; run again alone on the same
+  checkout the check passed. The whole release run has not been repeated.
 - The DRC runs on a fifth of the die's 10 um windows.
 
 ## Building and testing
