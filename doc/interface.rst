@@ -150,7 +150,8 @@ DP lanes
 --------
 
 dp_tx_data carries lane n in bits [32n+31:32n], bit 32n sent first. An MTP takes 66 dp_clk cycles.
-While the dp domain is in reset dp_tx_data is 0, and a fixed number of cycles after its release it
+dp_tx_data is 0 from the second rising edge of dp_clk_full after dp_rst_n falls, and while the dp
+domain is in reset, and a fixed number of cycles after its release it
 carries the first word of MTP 0. Whenever the dp domain is out of reset the encoder sends the MTP
 frame, with or without a stream.
 
@@ -202,7 +203,8 @@ For example, two reads of addresses A and B in a row:
      - reg_ack = 0
 
 Every access completes with this latency whatever the frl, core and dp clocks do, stopped or in reset
-included. While the cfg domain is in reset no acknowledge is given.
+included. An acknowledge that has begun when cfg_rst_n falls completes its cycle, and no other is
+given while the cfg domain is in reset.
 
 Addresses are byte addresses of 32-bit registers, and reg_addr[1:0] must be 0. The outcome of each
 kind of access is:
@@ -506,7 +508,7 @@ Each bit is set by its event and cleared by writing 1 to it. Writing 0 leaves a 
      - lock_lost
      - RW1C
      - 0
-     - the FRL receiver dropped lock
+     - the FRL receiver dropped lock (not set when frl_enable is cleared)
    * - [9]
      - char_error
      - RW1C
@@ -902,7 +904,8 @@ Where requests meet
      - The request is ignored, and sampled at the next edge if still held.
    * - the register port
      - cfg_rst_n asserted during an access
-     - No acknowledge while the cfg domain is in reset. A request still held is sampled at the third
+     - An acknowledge that has begun when cfg_rst_n falls completes its cycle, and no other is given
+       while the cfg domain is in reset. A request still held is sampled at the third
        rising cfg_clk edge after the pin rises (the fourth if the pin rises within a flop's setup
        window) and completes on the default registers.
    * - the register port
@@ -944,7 +947,8 @@ two of its own clock edges after the pin rises. The pin also resets both ends of
 register link of the domain, the far domain's end included, and each end restarts two of its own
 clock edges after the later of the two pins rises. A second pulse during that restart only delays
 it. No port accepts a transfer while the logic behind it
-is in reset: the FRL lanes are ignored, dp_tx_data is 0 and the register port gives no acknowledge.
+is in reset: the FRL lanes are ignored, dp_tx_data is 0 (from the second rising edge of dp_clk_full
+after dp_rst_n falls) and the register port starts no acknowledge (one already begun completes).
 
 .. list-table::
    :header-rows: 1
@@ -972,14 +976,16 @@ is in reset: the FRL lanes are ignored, dp_tx_data is 0 and the register port gi
        STATUS.alloc_applied keep their values.
    * - dp_rst_n
      - Taken as usual. The packer discards lines and secondary-data packets, so nothing backs up.
-     - 0 while in reset, then MTP 0 with the MTP count from 0. Zero words until the encoder locks,
+     - 0 from the second rising edge of dp_clk_full after the pin falls and while in reset, then
+       MTP 0 with the MTP count from 0. Zero words until the encoder locks,
        without dp_underflow. The stream resumes at a line start in the same slots.
      - STATUS.dp_clk_is_half reads 0 while the pin is low and dp_xfer_busy 1 until the reload.
        DP_MTPS holds, then counts from 0.
    * - cfg_rst_n
      - Taken as before until the defaults arrive, then ignored (frl_enable = 0).
      - As before until the defaults arrive, then idle words in every slot (no slots).
-     - No acknowledge while in reset. Every register returns to its reset value and reg_irq to 0.
+     - An acknowledge already begun completes, and no other is given while in reset. Every register
+       returns to its reset value and reg_irq to 0.
        The busy bits read 1 until the defaults are delivered. Counter and MEAS copies read 0 until
        their next refresh, then the domains' running values.
 
@@ -1018,4 +1024,6 @@ and rate switch).
 
 A wrong order sets FLAGS.frl_overflow (FRL faster than the core) or FLAGS.dp_underflow (DP faster
 than the core). The stream recovers once the order is restored: the receive path resynchronizes at
-the next superblock and aborts one line, and the encoder relocks.
+the next superblock and aborts one line, and the encoder relocks. Words that the relock discards
+leave the unit they belonged to shorter than its header says, with no mark, so a sink finds the
+next unit by its header.

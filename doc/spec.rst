@@ -299,7 +299,7 @@ start character. While locked, a start character must appear every 511th charact
 If one lane shows none there, or the lanes mix SR and SSB, the receiver drops lock (event
 lock_lost), discards the superblock in progress and searches again. Nothing is written to the FRL
 crossing while the link is unlocked, and the configuration bit frl_enable = 0 holds the receiver
-unlocked.
+unlocked. Clearing frl_enable drops lock without the event lock_lost.
 
 
 FRL crossing
@@ -693,11 +693,13 @@ units in this design's own format.
        the second
    * - MSA
      - [7:0] = 8'h4D, [31:16] h_total, [47:32] h_active, [63:48] h_sync, [79:64] v_total,
-       [95:80] v_active, [111:96] v_sync (measured, zero before the first measurement)
+       [95:80] v_active, [111:96] v_sync (the measurement latched last when the MSA is sent, zero
+       before the first), rest 0
      - none
 
 An MSA unit goes right before the LINE unit of every line marked frame start. The packer takes
-exactly G groups per line. If the line's groups run out (an abort marker or the next line start), it
+exactly G groups per line. If the line's groups run out (an abort marker, or the first group of the
+next active line), it
 pads with zero groups, and it drops any groups beyond G up to the next line start. Between lines it
 sends stored secondary-data packets, at most 4 in a row while a line start is waiting and any
 number otherwise. The repacker turns 16 groups into 15 words, so a 3,840-pixel line (G = 960) is
@@ -709,7 +711,9 @@ Stopped stream
 The stream is stopped when stream_enable = 0 or the range has no slots, and the DP side is blocked
 while the write side of the DP crossing is in its crossing reset and for one cycle after it. In either case the packer discards
 groups up to the next line start, holds the flush request to the deframer (which discards whole
-secondary-data packets), and resumes at a line start. The line buffer therefore keeps draining and
+secondary-data packets), and resumes at a line start. A LINE unit already begun is completed with
+zero groups, at once when stream_enable is cleared, and when slots return after a range with none.
+The line buffer therefore keeps draining and
 never holds the FRL back while no stream runs, so the deframer can measure the timing that is
 needed to start the stream.
 
@@ -810,8 +814,9 @@ Gearbox
 The lane bit stream, 132 bits per block, is cut in order into 32-bit PHY words, and lane n's word is
 dp_tx_data[32n+31:32n] with bit 32n first. 33 dp_clk cycles carry 8 blocks (32 slots), so an MTP
 takes 66 cycles (105.6 ns at full rate). The encoder takes a slot on 32 of every 33 cycles, 0.606
-words per ns at full rate. After a DP reset, dp_tx_data is 0 while in reset and, a fixed number of
-cycles after the release, the first word of MTP 0.
+words per ns at full rate. After a DP reset, dp_tx_data is 0 from the second rising edge of
+dp_clk_full after dp_rst_n falls and while in reset, and a fixed number of cycles after the release
+it carries the first word of MTP 0.
 
 
 Own choices and conformance
@@ -1071,7 +1076,8 @@ has left its crossing reset and written again.
        lines, flushes the ring and resumes at a line start with its allocation unchanged. The dp
        configuration is sent again.
    * - cfg_rst_n
-     - Registers return to their defaults and the port gives no acknowledge. The defaults are sent
+     - Registers return to their defaults, and the port completes an acknowledge already begun and
+       gives no other. The defaults are sent
        to every domain, which stops the stream. The cfg copies of counters restart at the next
        snapshot, while the counters themselves keep counting.
 
