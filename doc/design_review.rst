@@ -9,7 +9,9 @@ later worked four more cases, R2-1 to R2-4, all of which held for the plan as it
 for power recovery in release 1.1 was reviewed the same way, and its four findings are PR1 to PR4.
 The plan for the base of metal-only changes in release 1.2 gave ER1 to ER5, and the plan for the
 first functional metal-only change, release 1.2.1, gave MC1 to MC5.
-Every fix below is in the specification, and each row names the test or run that covers it.
+Every fix below except that of MC1 is in the specification, and each row names the test or run
+that covers it. MC1 concerns only the net edits of release 1.2.1, and its record (record 09)
+describes the fix.
 
 .. list-table::
    :header-rows: 1

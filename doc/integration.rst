@@ -93,8 +93,8 @@ full-rate tap whatever its select, and it moves to the selected tap after the re
 
 The core must run at full rate whenever the FRL or the DP side does, so a rate change follows a fixed
 order. The chip's control drives the selects, the resets and the PHYs, and all four taps keep running
-throughout. Software waits between the steps by polling STATUS through the register port, or, from
-metal revision 1 on, for the rate-switch interrupt (below).
+throughout. Software waits between the steps by polling STATUS through the register port, or for
+the rate-switch interrupt (below).
 
 From full to half rate:
 
@@ -124,10 +124,10 @@ side does).
 Waiting on the interrupt
 ------------------------
 
-A die of metal revision 1 (release 1.2.1, REVISION[7:0] = 1) sets FLAGS bit 11, clk_switched, when
-either clock level in STATUS changes, and IRQ_ENABLE bit 11 passes it to reg_irq. Software sets
-IRQ_ENABLE bit 11 once, before the first switch. Each step that moves a select (steps 3 and 4 from
-full to half rate, steps 1 and 2 from half to full rate) then goes as follows:
+The block sets FLAGS bit 11, clk_switched, when either clock level in STATUS changes, and
+IRQ_ENABLE bit 11 passes it to reg_irq. Software sets IRQ_ENABLE bit 11 once, before the first
+switch. Each step that moves a select (steps 3 and 4 from full to half rate, steps 1 and 2 from
+half to full rate) then goes as follows:
 
 #. Software writes 0x00000800 to FLAGS, which clears bit 11 and leaves the other flags alone.
 #. The chip's control moves the select.
@@ -150,8 +150,10 @@ at half rate the first levels that STATUS shows set the flag, even though no sel
 that reverses before its switch has ended may leave STATUS unchanged, and then no interrupt comes,
 so the wait needs a time-out, after which software reads STATUS.
 
-A die of metal revision 0 (release 1.2) reads 0 in bit 11 of both registers and ignores writes to
-it, so software that reads REVISION[7:0] = 0 polls STATUS as above.
+Dies of release 1.3 and 1.2.1 have the interrupt, and dies of release 1.2 do not. REVISION tells
+them apart (*Rajang-PCON ports and registers*, section 0x014 REVISION). A release 1.2 die reads 0 in
+bit 11 of both registers and ignores writes to it, so software that reads REVISION = 0x00001200
+polls STATUS as above.
 
 
 Resets
@@ -468,7 +470,8 @@ From release 1.2 the base layers hold 37 clusters of spare cells on a grid over 
 and REVISION (0x014) carries a metal revision of 8 bits wired to tie pairs, so that a logic fix
 found after the masks are made can be made on metal alone and software can tell the two dies apart.
 The spare cells, their reach and the revision ties are described in the specification, sections
-Spare cells and Configuration and status.
+Spare cells and Configuration and status. The base of the next change is release 1.3, and none of
+its 555 spare cells is used yet.
 
 A change starts from the released base and never from a later checkout's layout:
 
@@ -501,15 +504,9 @@ A change starts from the released base and never from a later checkout's layout:
 ``make rehearsal`` runs these steps with the change ``rev1`` (metal revision 1) on a scratch copy of
 the checkout's own layout. Record 08 gives its results. Its layout is not released.
 
-Release 1.2.1 is the first change made this way and released: metal revision 1 of base 1.2 (commit
-20309a5), with the base layers of release 1.2 unchanged. It is the change ``clk_switched`` in
-``eco/clk_switched``, built with ``make metal_change CHANGE=clk_switched BASE_COMMIT=20309a5`` and
-signed off with ``signoff/rajang_pcon_clk_switched.toml``. It adds the rate-switch interrupt (FLAGS
-and IRQ_ENABLE bit 11, see `Waiting on the interrupt`_) from spare cells next to the register block,
-and REVISION reads 0x00001201. The change rewires only cfg_clk logic. Its LEF and Liberty views are
-committed in ``eco/clk_switched/views/``, while views/ keeps those of release 1.2, and a chip built
-with release 1.2.1 takes the former. The four spare flops that the change uses are on no scan
-chain, so the chains are those of release 1.2 and those four flops are not covered by scan test.
+Release 1.2.1 was made this way, as metal revision 1 of base 1.2 that wired the rate-switch
+interrupt from spare cells (the change ``clk_switched``, record 09). Its patches and scripts stay
+in ``eco/clk_switched`` outside the build and CI, and they run at commit 7a47531.
 
 Hand-off views
 ==============

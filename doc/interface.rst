@@ -305,7 +305,7 @@ Register map
    * - 0x014
      - REVISION
      - RO
-     - 0x00001200 or 0x00001201
+     - 0x00001300
      - base-layer and metal revision
    * - 0x020
      - SLOT_RANGE
@@ -523,13 +523,12 @@ Each bit is set by its event and cleared by writing 1 to it. Writing 0 leaves a 
      - clk_switched
      - RW1C
      - 0
-     - STATUS.core_clk_is_half or STATUS.dp_clk_is_half changed value (metal revision 1 on)
+     - STATUS.core_clk_is_half or STATUS.dp_clk_is_half changed value
 
-Bit 11 is present from metal revision 1 (release 1.2.1) on. It is set at the end of the cfg_clk
-cycle in which STATUS.core_clk_is_half or STATUS.dp_clk_is_half, as the register block's
-synchronizers give them to STATUS, changes value. The register block finds the change by comparing
-each synchronized level with its value one cycle earlier, which gives the latency under `Status
-timing`_. Every change counts, whatever caused it:
+Bit 11 is set at the end of the cfg_clk cycle in which STATUS.core_clk_is_half or
+STATUS.dp_clk_is_half, as the register block's synchronizers give them to STATUS, changes value.
+The register block finds the change by comparing each synchronized level with its value one cycle
+earlier, which gives the latency under `Status timing`_. Every change counts, whatever caused it:
 
 * a switch of either glitch-free mux,
 * a core or dp reset while that mux runs on its half-rate tap (the mux goes to its full-rate tap
@@ -538,8 +537,9 @@ timing`_. Every change counts, whatever caused it:
   of 0.
 
 When both levels change in the same cycle the bit is set once. A set and a clear in the same cycle
-leave it set, as for bits 0 to 10 (see `Where requests meet`_). On metal revision 0 (release 1.2) the
-bit reads 0 and a write of 1 to it is ignored without an error.
+leave it set, as for bits 0 to 10 (see `Where requests meet`_). A die of release 1.2, which
+software may still meet, reads 0 in bit 11 of FLAGS and IRQ_ENABLE and ignores writes to it without
+an error (see `0x014 REVISION`_).
 
 0x010 IRQ_ENABLE
 ----------------
@@ -553,20 +553,11 @@ bit reads 0 and a write of 1 to it is ignored without an error.
      - access
      - reset
      - description
-   * - [10:0]
+   * - [11:0]
      - enable
      - RW
      - 0
      - bit i enables FLAGS bit i onto reg_irq
-   * - [11]
-     - enable
-     - RW
-     - 0
-     - enables FLAGS.clk_switched onto reg_irq (metal revision 1 on)
-
-Bit 11 is present from metal revision 1 (release 1.2.1) on and reads back as written. On metal
-revision 0 it reads 0, a write to it is ignored without an error, and FLAGS bit 11 never reaches
-reg_irq.
 
 0x014 REVISION
 --------------
@@ -588,39 +579,37 @@ reg_irq.
    * - [15:8]
      - base
      - RO
-     - 0x12
-     - base-layer release, major and minor digit (0x12 is release 1.2)
+     - 0x13
+     - base-layer release, major and minor digit (0x13 is release 1.3)
    * - [7:0]
      - metal
      - RO
-     - 0 or 1
-     - metal revision of that base (table below)
+     - 0
+     - metal revision of that base, 0 as the base layers are released
 
 REVISION tells software which masks the die was made from. The base field is set in the RTL for
 each base-layer release. Each bit of the metal field is wired to one of a pair of tie cells in the
 base layers, so that a metal-only change can set it without new base layers (see the integration
 notes, section Metal-only changes). A write to REVISION is refused, as for every read-only
-register.
+register. The dies known so far read as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 18 54
+   :widths: 18 12 70
 
-   * - metal
-     - REVISION
+   * - REVISION
      - release
-     - change from the base layers
-   * - 0
-     - 0x00001200
+     - difference
+   * - 0x00001200
      - 1.2
-     - none, the base layers as released
-   * - 1
-     - 0x00001201
+     - no bit 11 in FLAGS and IRQ_ENABLE
+   * - 0x00001201
      - 1.2.1
-     - FLAGS.clk_switched and IRQ_ENABLE bit 11, a rate-switch interrupt
-
-Both revisions read every other bit and address alike. Software tells them apart by REVISION[7:0]
-and uses bit 11 of FLAGS and IRQ_ENABLE only when it reads 1.
+     - metal revision 1 of base 1.2, which adds bit 11 (clk_switched) on metal alone
+   * - 0x00001300
+     - 1.3
+     - this design, with bit 11 in the base layers and the crossing-reset, framing and
+       configuration faults of 1.2 and 1.2.1 fixed
 
 0x020 SLOT_RANGE
 ----------------
@@ -1018,9 +1007,8 @@ From half to full rate:
 2. Retrain the HDMI link to 12 Gbps, set dp_clk_sel to 0 and wait for STATUS.dp_clk_is_half = 0.
 3. Program and trigger the new allocation as in step 5 above.
 
-From metal revision 1 software can wait for FLAGS.clk_switched through reg_irq instead of polling
-STATUS in the steps that move a select (see *Rajang-PCON integration notes*, section Clock selects
-and rate switch).
+Software can also wait for FLAGS.clk_switched through reg_irq instead of polling STATUS in the
+steps that move a select (see *Rajang-PCON integration notes*, section Waiting on the interrupt).
 
 A wrong order sets FLAGS.frl_overflow (FRL faster than the core) or FLAGS.dp_underflow (DP faster
 than the core). The stream recovers once the order is restored: the receive path resynchronizes at

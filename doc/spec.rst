@@ -263,8 +263,10 @@ This design's own 16b/18b map is below. A character c[17:0] is decoded as follow
      - other
      - invalid, decoded as data with payload 16'h0000 and counted as a character error
 
-An invalid character still steps the scrambler. Its two symbols are then wrong, and the RS decoder
-corrects them like any other symbol error.
+Invalid characters are counted wherever the lanes are taken while frl_enable = 1, at start
+positions and while the receiver searches too. A start character at a data position is decoded and
+counted in the same way. An invalid character still steps the scrambler. Its two symbols are then
+wrong, and the RS decoder corrects them like any other symbol error.
 
 Each lane has its own descrambler, a 16-bit Fibonacci LFSR with the polynomial
 x^16 + x^5 + x^4 + x^3 + 1. With state s[15:0], one step gives the key bit k = s[15], computes
@@ -548,18 +550,20 @@ Lines and frames
 A line starts with a BLANK whose LINE_START flag is set. Its total is the sum of its BLANK
 durations and the pixels of its VIDEO packets, and its sync width is the sum of the durations of
 its BLANKs with HSYNC set. A frame starts at the first line whose LINE_START BLANK has VSYNC set,
-after a line without it. Lines with video are active, and the first active line after a frame
-start is marked frame_start. Islands may appear between any two packets. At most 8 ISLAND packets
+after a line without it. After a reset or a resync the line before is unknown and counts as a
+VSYNC line, so the first frame then starts only after a line without VSYNC has been seen. Lines with
+video are active, and the first active line after a frame start is marked frame_start. Islands may appear between any two packets. At most 8 ISLAND packets
 may follow one another (one data island), and after them at least 64 words of other packets must
 come (this design's own limit, which sizes the staging FIFO). A VIDEO header with n = 0 or n over 16,
 and any packet whose payload runs past word 250 of its block, is a parse error.
 
 At each frame start the deframer latches the timing of the frame that just ended: h_total,
 h_active and h_sync of its last active line, v_total (lines in the frame), v_active (lines with
-video) and v_sync (lines whose LINE_START BLANK has VSYNC set). The measurement is valid from the
-end of the first complete frame. At each frame start with a valid measurement it is compared with
-the expected timing registers, and any difference fires the event timing_mismatch. The level
-timing_match shows the result of the last comparison.
+video) and v_sync (lines whose LINE_START BLANK has VSYNC set). A frame in which a resync fell is
+not complete and is not latched. The measurement is valid from the end of the first complete
+frame. At each frame start with a valid measurement it is compared with the expected timing
+registers, and any difference fires the event timing_mismatch. The level timing_match shows the
+result of the last comparison.
 
 A resync (a block delivered with resync = 1, or a parse error) aborts the line in progress and
 drops any island packet in progress. If any group of that line was already written, an abort
@@ -887,11 +891,13 @@ sent again after the reload.
 Status comes back in three ways: events as toggles through synchronizers into the sticky FLAGS
 register, levels (frl_locked, timing_match and the two clock selects) through synchronizers, and
 counters and measured values by a snapshot handshake that the cfg side repeats continuously. A read
-returns the latest copy at once. From metal revision 1 the register block also compares the two
-synchronized clock levels with their values of the cycle before and sets FLAGS.clk_switched on a
-change (see `Release 1.2.1`_).
+returns the latest copy at once. The register block also compares the two synchronized clock
+levels with their values of the cycle before (half_levels_q) and sets FLAGS.clk_switched on a
+change. The two flops of that compare need no reset. The synchronizer holds both levels at 0 during
+a cfg reset and the flops follow it, so the first half-rate level after the reset shows as a
+change, as the register map specifies.
 
-REVISION (0x014) gives the base-layer release (0x12 for release 1.2) and an 8-bit metal revision.
+REVISION (0x014) gives the base-layer release (0x13 for release 1.3) and an 8-bit metal revision.
 The base field is a constant of the RTL. Each metal bit is the output of a wrapper, rev_tie, that
 holds a high and a low tie cell side by side, and the RTL parameter METAL_REVISION selects which of
 the two drives the bit's net. Synthesis keeps the wrapper as a module of its own with both cells
@@ -1032,20 +1038,25 @@ domains' pins:
 The crossing reset is asserted asynchronously on both ends at once and released on each end
 through a two-flop synchronizer in that end's clock. Each end leaves it two of its own edges after
 the later of its two pins rises. It resets the crossing's own logic on each end: the
-pointers and their synchronizers, the DP read side's head word and the DP write side's blocked
-flag, and each link's request, acknowledge, toggle and seen flops with their synchronizers. All
-other logic keeps its domain reset. Each flop that crosses to the other end is gated with the
+pointers and their synchronizers, the DP read side's head word, the FRL read side's slot count and
+beat valid, the DP write side's blocked flag, and each link's request, acknowledge, toggle, sent
+and seen flops with their synchronizers. All other logic keeps its domain reset, and no flop that
+the crossing reset does not clear takes it as data, because it arrives at any time and may reach
+the flops of one end at different edges. Each flop that crosses to the other end is gated with the
 crossing reset of its end, and the far end reads 0 from the moment the reset asserts, even while
 this end's clock is stopped and the flop itself has not been cleared yet.
 
 This gives the following rule. Any pulse of either pin, of any width, resets both ends, and both
 pointers restart from 0. An end that is out of reset while the other is still in it sees the
 crossing empty (read side) or fills it at most to its depth (write side, since the read pointer
-stays at 0). It does not see a stale or half-changed pointer or level. The read side reads empty
-from the moment its crossing reset asserts, so logic on the domain reset alone (the FRL slot queue)
-takes no entry at the edge where the pointers clear. An event line takes no toggle while its link's
-crossing reset is asserted, so an event at that edge stays pending and sets its flag once both ends
-are out of reset. A further pulse of either
+stays at 0). It does not see a stale or half-changed pointer or level. On the FRL read side the
+crossing reset clears the slot count and the beat valid together with the pointers, so whatever
+the slot queue loads while the pointers clear is discarded. The RS decoder takes whole beats of the
+stream from before the reset, in order, the last of them sent at the latest at the first core_clk
+edge of the crossing reset, and then the stream after it, which starts with a superblock marked
+resync. An event stays pending
+in its domain until the seen copy of its toggle has matched on two edges in a row, so an event whose
+toggle the crossing reset clears sets its flag once both ends are out of reset. A further pulse of either
 pin while the ends are still restarting only starts the restart again, and a stopped clock only
 delays its own end's release. For example, a receive PHY that retrains may pulse frl_rst_n three
 times within 20 ns. Each pulse clears both ends of the FRL crossing and of the frl link, and the
@@ -1742,128 +1753,19 @@ of every layer that the change does not need. Moving a metal revision bit from o
 reroutes one net between two cells that stand side by side, on M1 to M3. The procedure is in the
 integration notes, section Metal-only changes.
 
-Release 1.2.1
--------------
+A change's edits of the RTL and of the tests are patches in its folder, which make applies to
+copies, and the change's design description points at the patched RTL and testbench. The released
+sources and scripts stay as they are, so make still builds and signs off the base. The change's
+checks go into the bench's existing runs, because a separate bench would count for neither coverage
+nor mutants. A spare that a change uses is a spare no more. The change lists those cells, and the
+reach and spare-count scripts count as spares only cells whose inputs are still on their cluster's
+ties and whose outputs are open. The change's views are committed in its folder and held by its own
+sign-off configuration, while views/ keeps those of the base.
 
-Release 1.2.1 is metal revision 1 of base 1.2 (commit 20309a5), and the first functional change
-made on metal alone. It adds a rate-switch interrupt, so that software can wait for each step of the
-rate switch instead of polling STATUS: FLAGS bit 11 (clk_switched) is set when either clock level in
-STATUS changes, and IRQ_ENABLE bit 11 passes it to reg_irq (see *Rajang-PCON ports and registers*,
-sections 0x00C FLAGS and 0x010 IRQ_ENABLE). REVISION reads 0x00001201. The base layers are those of
-release 1.2, and no cell is added, moved or resized.
-
-The net edits are in ``eco/clk_switched/patch.tcl``. The same change in the RTL,
-``eco/clk_switched/rtl.patch``, widens FLAG_BITS of regs from 11 to 12, so that bit 11 is written in
-the same always blocks as bits 0 to 10, adds the edge detect ``half_levels_q`` and sets
-METAL_REVISION to 1. The change uses 4 spare flops and 19 spare gates of the four clusters nearest
-the register block, spare_5_4, spare_4_4, spare_5_3 and spare_6_4, which stand 12 to 40 um from it.
-Write strobes, read selects, write data and reset terms are taken from nets that the netlist already
-has. The cells form five groups.
-
-Edge detect. Two flops, spare_4_4_flop and spare_4_4_scan_flop (``half_levels_q[0]`` and ``[1]``),
-load the synchronized half-rate levels of core_clk and dp_clk in every cycle. The synchronizer's last
-stage gives only the complement of each level, so each flop loads it through an inverter. An XNOR2
-and an XOR2 compare each level with the flop's value of the cycle before, and a NAND2 of the two
-compares gives the change. We keep both compares in spare_4_4, which has one XNOR2, so the dp level
-is compared by its XOR2, with the level's true value against the flop's inverted output. The two
-flops need no reset. The synchronizer holds both levels at 0 during a cfg reset and the flops follow
-it, so the first half-rate level after the reset shows as a change, as the register map specifies.
-
-Flag. spare_5_4_flop holds ``flags_q[11]``. Its D is::
-
-   D = ~reset & (change | (flag & ~clear))
-
-where reset is the register block's synchronous cfg reset and the clear is the existing FLAGS write
-strobe ANDed with write data bit 11. An AOI21 forms the
-held flag (flag AND NOT clear) from the flop's inverted output, a NOR2 joins it with the change, and
-a second NOR2 applies the reset. The set thus wins over a clear and the reset over both, as for bits
-0 to 10.
-
-Enable. spare_5_4_scan_flop holds ``irq_enable_q[11]``. Bits 0 to 10 sit in the configuration bank
-behind its clock gate, but the spare flop hangs on an ungated cfg_clk leaf, so its D carries the
-bank's load condition instead. A NOR2, an inverter and an OAI21 combine the bank's existing load and
-hold terms for IRQ_ENABLE (the nets that already feed bits 0 to 10, the reset included) with write
-data bit 11. The flop therefore changes only where bits 0 to 10 can, on a write of IRQ_ENABLE and
-in a cfg reset, and the bank's clock gate is not used.
-
-Interrupt. A NOR2 of the flag's and the enable's inverted outputs gives flag AND enable. An AOI21
-joins it with the reset term and the existing interrupt term of bits 0 to 10, which the patch moves
-from the D pin of ``irq_q`` to the AOI21, and an inverter drives that D pin with the result.
-
-Read data. Flag and enable are selected onto read data bit 11 with the existing FLAGS and IRQ_ENABLE
-read selects by two NOR2 functions. The NOR2s of the four clusters serve the flag, the enable and
-the interrupt, so these two are an OAI21 and an AOI21 with one input tied high. A further OAI21
-applies the read qualification, which already includes the reset, and an inverter and a NAND2 OR
-the result into the existing read data of bit 11 in front of ``rdata_q[11]``. The patch moves that
-read data from the D pin of ``rdata_q[11]`` to the inverter.
-
-Revision. Bit 0 of the metal revision moves from its low tie to its high tie.
-
-The cells as built, with the existing nets that each one takes:
-
-======================  ================================================  ==========================================
-cell                    function                                          existing nets
-======================  ================================================  ==========================================
-spare_4_4_inv1, inv4    true synchronized levels of core and dp           u_regs/_0716_, u_regs/_0717_
-spare_4_4_flop          half_levels_q[0]                                  cfg_clk leaf clknet_leaf_14__0036_
-spare_4_4_scan_flop     half_levels_q[1]                                  cfg_clk leaf clknet_leaf_14__0036_
-spare_4_4_xnor2, xor2   each level against its previous value
-spare_4_4_nand2         the change (set term)
-spare_5_4_aoi21         flag AND NOT clear                                u_regs/_1356_ (FLAGS write), net2858 (wdata 11)
-spare_5_4_nor2          set OR held flag, inverted
-spare_4_4_nor2          reset term, D of the flag                         net1794 (cfg reset)
-spare_5_4_flop          flags_q[11]                                       cfg_clk leaf clknet_leaf_11__0036_
-spare_5_3_nor2          hold term of the enable                           u_regs/_1441_
-spare_5_3_inv1          hold term inverted
-spare_5_4_oai21         D of the enable                                   u_regs/_1442_, u_regs/_1527_ (wdata 11 inverted)
-spare_5_4_scan_flop     irq_enable_q[11]                                  cfg_clk leaf clknet_leaf_11__0036_
-spare_6_4_nor2          flag AND enable
-spare_4_4_aoi21         joined to the existing interrupt term             u_regs/_2862_, u_regs/_3366_
-spare_5_4_inv4          D of irq_q
-spare_5_3_oai21         flag at the FLAGS address (B tied high)           u_regs/_1349_
-spare_5_3_aoi21         enable at the IRQ_ENABLE address (A2 tied high)   u_regs/_1343_
-spare_4_4_oai21         read qualification                                u_regs/_2202_
-spare_5_4_inv1          existing read data of bit 11, inverted            u_regs/_2339_
-spare_5_4_nand2         D of rdata_q[11]
-======================  ================================================  ==========================================
-
-The edit touches 45 nets. Fifteen existing nets keep their wiring and gain a branch, the two clock
-leaves among them (2.8 and 9.6 um of new wire). Seven nets lose a pin and are routed again whole: the
-low ties of the four clusters, the net of metal revision bit 0, and u_regs/_2339_ and u_regs/_3366_,
-whose only loads move to the new gates. Twenty-three nets are new. The new wiring is 779 um on M2 and
-M3, with V1 cuts and M1 landings at the pins. Because u_regs/_2339_ ran on M4 in the base, removing it
-changes the V3 and M4 masks as well, so release 1.2.1 needs the masks of M1 to M4 and V1 to V3, and
-every layer from V4 up keeps the base's wiring. cfg_clk has 671 sinks (667 in the base); its skew stays
-5.8 ps at SS in full and half and as scan_cfg_clk in shift, and goes from 5.1 to 6.2 ps at FF, with the
-latest sink now spare_4_4_flop.
-
-The four flops hang on the nearest ungated cfg_clk leaf. Each clock is a short branch from that
-leaf's existing wire, so the registers already on the leaf see only the delay that the added load
-costs, within the leaf reach of `Spare cells`_. cfg_clk's insertion and skew are measured again in
-full and half, and as scan_cfg_clk in shift (``make metal_targets CHANGE=clk_switched``). Like every
-spare flop, the four stay off the scan chains, so the change's registers are not covered by scan
-test, which the README lists. The new wiring keeps to the lowest layers that reach, and the record
-names every layer whose mask the change needs, with the nets on it.
-
-A spare that a change uses is a spare no more. ``eco/clk_switched/spares_used.txt`` lists the 23
-cells, and the reach and spare-count scripts count as spares only cells whose inputs are still on
-their cluster's ties and whose outputs are open. The reach that remains around the register block is
-given in the record.
-
-The change is judged by its own sign-off configuration, ``signoff/rajang_pcon_clk_switched.toml``,
-with the locked limits and every check: the bench with the change's test patch, gate simulation of
-the changed netlist, coverage and mutants of the changed RTL, equivalence with the patched RTL
-resynthesized, rtl, frozen, timing in full, half and shift at SS, TT and FF, layout, DRC and LVS, its
-views held by rebuilt, and its own rows in the record. make applies ``rtl.patch`` and
-``eco/clk_switched/tb.patch`` to copies of the RTL and the testbench, and the change's design
-description points at those copies. The released RTL, testbench and scripts stay as they are, so
-make still builds and signs off release 1.2. The frozen check keeps the base layers, pins, pin order,
-outline and clock tree, with the four spare flops that become cfg_clk sinks excepted by name, and
-the wiring of every layer that the change does not need. The bench keeps its twelve runs and its
-40 s. The interrupt's checks (a set at each switch, a clear by writing 1, a set winning over a
-clear, the enable and reg_irq, each domain's reset and a cfg reset) go into the existing
-rate_switch, half and resets runs, so that the bench alone covers the new lines and catches their
-mutants. The change's views are committed in ``eco/clk_switched/views/``.
+The rate-switch interrupt (FLAGS and IRQ_ENABLE bit 11) was first made this way, from spare cells,
+as metal revision 1 of base 1.2 (release 1.2.1, record 09 in runs/). Its patches and scripts stay
+in ``eco/clk_switched`` and run at commit 7a47531. From release 1.3 the interrupt is part of the
+base's RTL, and none of the base's 555 spare cells is used.
 
 Scan
 ----
@@ -1995,6 +1897,10 @@ them together stay within the simulation time that sign-off allows.
      - The small case, with DP_MTPS read 1,500 times at random intervals.
      - Each read is at least the count of MTPs that had left the port 64 cfg_clk cycles before it
        was sampled, and no more than those that had left when it was sampled.
+
+The rate-switch interrupt is checked inside the rate_switch, half and resets runs: a set at each
+switch, a clear by writing 1, a set winning over a clear in the same cycle, the enable and reg_irq,
+each domain's reset and a cfg reset.
 
 Unit tests in tests/ cover what the top-level bench cannot reach directly.
 

@@ -122,6 +122,7 @@ module df_video (
   logic line_written;
   logic frame_pending;
   logic previous_vsync;
+  logic vsync_before;
 
   logic [1:0] line_start;
   logic [1:0] vsync;
@@ -147,8 +148,9 @@ module df_video (
     flag_line_start = !written_first;
     flag_frame_start = frame_pending;
 
-    frame_start_word[0] = line_start[0] && vsync[0] && !previous_vsync;
-    frame_start_word[1] = line_start[1] && vsync[1] && !(line_start[0] ? vsync[0] : previous_vsync);
+    vsync_before = previous_vsync || abort_first;
+    frame_start_word[0] = line_start[0] && vsync[0] && !vsync_before;
+    frame_start_word[1] = line_start[1] && vsync[1] && !(line_start[0] ? vsync[0] : vsync_before);
 
     written_mid = !line_start[0] && (written_first || emit_group);
     marker_last = abort_last && written_mid;
@@ -159,7 +161,7 @@ module df_video (
       line_open <= 1'b0;
       line_written <= 1'b0;
       frame_pending <= 1'b0;
-      previous_vsync <= 1'b0;
+      previous_vsync <= 1'b1;
     end else if (fire) begin
       line_open <= !abort_last && (line_open_first || line_start[0] || line_start[1]);
       line_written <= !abort_last && !line_start[1] && written_mid;
@@ -168,10 +170,16 @@ module df_video (
       end else if (emit_group && flag_frame_start) begin
         frame_pending <= 1'b0;
       end
-      if (line_start[1]) begin
+      // After a reset or a resync the line before is unknown, and it counts as a VSYNC line, so
+      // no frame starts until a line without VSYNC has been seen.
+      if (abort_last) begin
+        previous_vsync <= 1'b1;
+      end else if (line_start[1]) begin
         previous_vsync <= vsync[1];
       end else if (line_start[0]) begin
         previous_vsync <= vsync[0];
+      end else if (abort_first) begin
+        previous_vsync <= 1'b1;
       end
     end
   end

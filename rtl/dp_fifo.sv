@@ -89,8 +89,9 @@ module dp_fifo (
     end
   end
 
+  // The crossing reset may clear the two pointers at different edges, so the event clears with them
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (!wr_rst_n || !wr_crossing_rst_n) begin
       dp_overflow <= 1'b0;
     end else begin
       dp_overflow <= wr_valid && !blocked_q && full;

@@ -87,8 +87,9 @@ module frl_fifo (
     end
   end
 
+  // The crossing reset may clear the two pointers at different edges, so the event clears with them
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (!wr_rst_n || !wr_crossing_rst_n) begin
       frl_overflow <= 1'b0;
     end else begin
       frl_overflow <= wanted && full;
@@ -172,9 +173,7 @@ module frl_fifo (
     .bin    (wr_bin_at_rd)
   );
 
-  // The crossing reads empty from the moment its reset asserts, so that the slot queue, which only the
-  // core reset clears, takes no entry at the edges where the pointers are cleared.
-  assign empty = (rd_bin == wr_bin_at_rd) || !rd_crossing_rst_n;
+  assign empty = rd_bin == wr_bin_at_rd;
   assign head = storage[rd_bin[2:0]];
   assign head_sb_first = head[128];
 
@@ -252,15 +251,24 @@ module frl_fifo (
     end
   end
 
+  // The crossing reset asserts at any time, so the pointers may clear at different edges. The
+  // count and the beat's valid clear with them, which discards whatever the queue loaded while
+  // the pointers disagreed. Nothing here takes the reset as data.
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n || !rd_crossing_rst_n) begin
+      slot_count <= 3'd0;
+    end else begin
+      slot_count <= slot_count_next;
+    end
+  end
+
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
-      slot_count <= 3'd0;
       slot_end <= '0;
       slot_first <= '0;
       slot_sb_first <= '0;
       slot_resync <= '0;
     end else begin
-      slot_count <= slot_count_next;
       slot_end <= slot_end_next;
       slot_first <= slot_first_next;
       slot_sb_first <= slot_sb_first_next;
@@ -274,20 +282,26 @@ module frl_fifo (
 
   // Beat register towards the RS decoder
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
+    if (!rd_rst_n || !rd_crossing_rst_n) begin
       rs_in_valid <= 1'b0;
+    end else if (emit) begin
+      rs_in_valid <= 1'b1;
+    end else if (rs_in_ready) begin
+      rs_in_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
       rs_in_first <= 1'b0;
       rs_in_last <= 1'b0;
       rs_in_sb_first <= 1'b0;
       rs_in_resync <= 1'b0;
     end else if (emit) begin
-      rs_in_valid <= 1'b1;
       rs_in_first <= slot_first[0];
       rs_in_last <= single;
       rs_in_sb_first <= slot_sb_first[0];
       rs_in_resync <= slot_resync[0];
-    end else if (rs_in_ready) begin
-      rs_in_valid <= 1'b0;
     end
   end
 

@@ -21,7 +21,7 @@ module frl_framer (
   output logic         locked,
   output logic         lock_lost,
   output logic         superblock,
-  output logic [3:0]   char_error_count
+  output logic [3:0]   start_errors
 );
 
   localparam logic [1:0] KIND_DATA = 2'b00;
@@ -161,12 +161,12 @@ module frl_framer (
     );
   end
 
-  // Character errors at data positions
+  // Start characters at data positions. Invalid characters are counted at the lane decoders.
   always_comb begin
     error_sum = 4'd0;
     for (int column = 0; column < 2; column++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (data_position[column] && kind[column][lane] != KIND_DATA) begin
+        if (data_position[column] && (kind[column][lane] == KIND_SR || kind[column][lane] == KIND_SSB)) begin
           error_sum = error_sum + 4'd1;
         end
       end
@@ -198,7 +198,7 @@ module frl_framer (
       out_abort <= 1'b0;
       lock_lost <= 1'b0;
       superblock <= 1'b0;
-      char_error_count <= 4'd0;
+      start_errors <= 4'd0;
     end else begin
       out_valid <= deliver;
       out_sb_start[0] <= position0 == 9'd1;
@@ -206,7 +206,7 @@ module frl_framer (
       out_abort <= fail || (!enable && state != SEARCH);
       lock_lost <= fail && (state == LOCKED);
       superblock <= start_accepted && enable;
-      char_error_count <= error_sum;
+      start_errors <= error_sum;
     end
   end
 

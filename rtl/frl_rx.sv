@@ -17,8 +17,10 @@ module frl_rx (
   output logic         frl_locked,
   output logic         lock_lost,
   output logic         superblock,
-  output logic [3:0]   char_error_count
+  output logic [4:0]   char_error_count
 );
+
+  localparam logic [1:0] KIND_INVALID = 2'b01;
 
   logic [3:0] char_valid;
   logic [71:0] char0;
@@ -36,6 +38,9 @@ module frl_rx (
   logic [63:0] packer_column0;
   logic [63:0] packer_column1;
   logic packer_abort;
+  logic [3:0] start_errors;
+  logic [3:0] invalid_count;
+  logic [3:0] invalid_q;
 
   // Lane decode
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -82,8 +87,33 @@ module frl_rx (
     .locked          (frl_locked),
     .lock_lost       (lock_lost),
     .superblock      (superblock),
-    .char_error_count(char_error_count)
+    .start_errors    (start_errors)
   );
+
+  // Character errors. Invalid characters count wherever the lanes are taken, also at start
+  // positions and while the receiver searches. Start characters at data positions come from
+  // the framer.
+  always_comb begin
+    invalid_count = 4'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (char_valid[lane] && char0[18*lane+16 +: 2] == KIND_INVALID) begin
+        invalid_count = invalid_count + 4'd1;
+      end
+      if (char_valid[lane] && char1[18*lane+16 +: 2] == KIND_INVALID) begin
+        invalid_count = invalid_count + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalid_q <= 4'd0;
+      char_error_count <= 5'd0;
+    end else begin
+      invalid_q <= cfg_frl_enable ? invalid_count : 4'd0;
+      char_error_count <= {1'b0, invalid_q} + {1'b0, start_errors};
+    end
+  end
 
   frl_entry_packer u_packer (
     .clk         (clk),

@@ -53,6 +53,7 @@ module packer (
 );
 
   logic         running_q;
+  logic [13:0]  h_active_q;
   logic         blocked_q;
   logic         has_slots;
   logic [5:0]   eligible_first;
@@ -77,13 +78,16 @@ module packer (
 
   // Stream state. Only the pacer sees dp_blocked at once; the unit builders follow a cycle later,
   // and the pacer's queue drops whatever they push in that cycle.
+  // H_ACTIVE is registered beside stream_enable, so a line header never mixes two snapshots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
       blocked_q <= 1'b0;
+      h_active_q <= 14'd0;
     end else begin
       running_q <= cfg_stream_enable && has_slots && !dp_blocked;
       blocked_q <= dp_blocked;
+      h_active_q <= cfg_h_active[15:2];
     end
   end
 
@@ -138,7 +142,7 @@ module packer (
     .pq_flags      (pq_flags),
     .pq_valid      (pq_valid),
     .pq_pop        (pq_pop),
-    .cfg_h_active  (cfg_h_active),
+    .cfg_h_active  ({h_active_q, 2'b00}),
     .meas_h_total  (meas_h_total),
     .meas_h_active (meas_h_active),
     .meas_h_sync   (meas_h_sync),

@@ -64,7 +64,7 @@ module rajang_pcon (
   logic         frl_locked;
   logic         lock_lost;
   logic         frl_superblock;
-  logic [3:0]   char_error_count;
+  logic [4:0]   char_error_count;
   logic         frl_overflow;
 
   // FRL crossing to RS decoder

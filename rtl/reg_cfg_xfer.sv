@@ -111,9 +111,25 @@ module reg_cfg_xfer #(
     end
   end
 
-  assign cfg_idle = ~req_q & ~ack_sync & ~cfg_blocked;
+  // The link reset may clear the request, the acknowledge copy and the blocked flag at different
+  // edges, so the channel counts as idle only when it has been idle on two edges in a row, and a
+  // transfer that completes as the link blocks is reported done, not aborted.
+  logic idle_now;
+  logic idle_before_q;
+
+  assign idle_now = ~req_q & ~ack_sync & ~cfg_blocked;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      idle_before_q <= 1'b0;
+    end else begin
+      idle_before_q <= idle_now & ~cfg_start;
+    end
+  end
+
+  assign cfg_idle = idle_now & idle_before_q;
   assign cfg_done = req_q & ack_sync;
-  assign cfg_abort = sent_q & cfg_blocked;
+  assign cfg_abort = sent_q & cfg_blocked & ~cfg_done;
   assign cfg_snapshot = snapshot_q;
 
   // Destination side
@@ -124,7 +140,15 @@ module reg_cfg_xfer #(
     .q    (req_sync)
   );
 
-  assign take = req_sync & ~ack_q & ~taken_q;
+  // A snapshot is taken on the request's rising edge only, so a link reset that clears the
+  // acknowledge before the synchronized request cannot take the same transfer twice
+  logic req_before_q;
+
+  always_ff @(posedge dest_clk) begin
+    req_before_q <= req_sync;
+  end
+
+  assign take = req_sync & ~req_before_q & ~ack_q & ~taken_q;
 
   always_ff @(posedge dest_clk) begin
     if (!dest_link_rst_n) begin

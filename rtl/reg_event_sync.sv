@@ -2,7 +2,9 @@
 // Each event line flips a toggle in its own domain, which the register side compares
 // with the last value it has seen. The seen value returns to the source, and a line
 // flips again only after its last flip has been seen, so a burst of events gives at
-// least one pulse on the register side and never cancels itself out.
+// least one pulse on the register side and never cancels itself out. An event stays
+// pending until the seen copy of its flip has come back, so a flip that a crossing
+// reset clears on its way is sent again once the link is out of reset.
 module reg_event_sync #(
   parameter int WIDTH = 1
 ) (
@@ -16,21 +18,26 @@ module reg_event_sync #(
 );
 
   logic [WIDTH-1:0] toggle_q;
+  logic [WIDTH-1:0] sent_q;
   logic [WIDTH-1:0] pending_q;
+  logic [WIDTH-1:0] seen_before_q;
   logic [WIDTH-1:0] toggle_level;
   logic [WIDTH-1:0] seen_level;
   logic [WIDTH-1:0] seen_sync;
   logic [WIDTH-1:0] ready;
   logic [WIDTH-1:0] fire;
+  logic [WIDTH-1:0] seen_now;
+  logic [WIDTH-1:0] taken;
   logic [WIDTH-1:0] toggle_sync;
   logic [WIDTH-1:0] seen_q;
+  logic [WIDTH-1:0] event_q;
 
   // Both levels read 0 on the far side as soon as their own side's link reset asserts
   assign toggle_level = toggle_q & {WIDTH{dest_link_rst_n}};
   assign seen_level = seen_q & {WIDTH{cfg_link_rst_n}};
 
-  // Source side. The seen copy reads 1 through the link reset, so events stay pending until
-  // the register side's real copy has arrived.
+  // Source side. The seen copy reads 1 through the link reset, which holds every line not
+  // ready until the register side's real copy has arrived.
   sync2 #(
     .WIDTH      (WIDTH),
     .RESET_VALUE({WIDTH{1'b1}})
@@ -42,23 +49,33 @@ module reg_event_sync #(
   );
 
   assign ready = ~(toggle_q ^ seen_sync);
-  // No flip while the link reset is asserted: the toggle is being cleared, so an event at that edge
-  // stays pending instead.
-  assign fire = ready & (pending_q | dest_event) & {WIDTH{dest_link_rst_n}};
+  assign fire = ready & ~sent_q & (pending_q | dest_event);
+
+  // A flip counts as seen only when the seen copy has matched it on two edges in a row. The
+  // link reset asserts at any time and may clear the toggle, the sent mark and the seen copy
+  // at different edges, which can fake a match for one edge, and the registered earlier match
+  // cannot be faked that way. The pending bit, which the link reset does not clear, therefore
+  // takes only registered values.
+  assign seen_now = sent_q & ready;
+  assign taken = seen_now & seen_before_q;
 
   always_ff @(posedge dest_clk) begin
     if (!dest_link_rst_n) begin
       toggle_q <= '0;
+      sent_q <= '0;
     end else begin
       toggle_q <= toggle_q ^ fire;
+      sent_q <= (sent_q & ~taken) | fire;
     end
   end
 
   always_ff @(posedge dest_clk) begin
     if (!dest_rst_n) begin
       pending_q <= '0;
+      seen_before_q <= '0;
     end else begin
-      pending_q <= (pending_q | dest_event) & ~fire;
+      pending_q <= (pending_q & ~taken) | dest_event;
+      seen_before_q <= seen_now;
     end
   end
 
@@ -78,6 +95,16 @@ module reg_event_sync #(
     end
   end
 
-  assign cfg_event = toggle_sync ^ seen_q;
+  // The link reset may clear the synchronized toggle and the seen copy at different edges, so the
+  // pulse is registered and cleared with them
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_link_rst_n) begin
+      event_q <= '0;
+    end else begin
+      event_q <= toggle_sync ^ seen_q;
+    end
+  end
+
+  assign cfg_event = event_q;
 
 endmodule

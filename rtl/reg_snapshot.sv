@@ -93,7 +93,15 @@ module reg_snapshot #(
   logic hold_enable;
   logic hold_clk;
 
-  assign hold_enable = req_sync && !ack_q;
+  // Frozen on the request's rising edge only, so a link reset that clears the acknowledge before
+  // the synchronized request never reloads the hold register under a copy
+  logic req_before_q;
+
+  always_ff @(posedge dest_clk) begin
+    req_before_q <= req_sync;
+  end
+
+  assign hold_enable = req_sync && !req_before_q && !ack_q;
 
   clk_gate u_hold_gate (
     .clk        (dest_clk),
@@ -103,7 +111,7 @@ module reg_snapshot #(
   );
 
   always_ff @(posedge hold_clk) begin
-    if (req_sync && !ack_q) begin
+    if (hold_enable) begin
       hold_q <= dest_value;
     end
   end

@@ -40,7 +40,7 @@ module regs #(
   input  logic        frl_locked,
   input  logic        lock_lost,
   input  logic        frl_overflow,
-  input  logic [3:0]  char_errors,
+  input  logic [4:0]  char_errors,
 
   output logic        stream_enable,
   output logic [15:0] exp_h_active,
@@ -105,9 +105,9 @@ module regs #(
   localparam logic [15:0] ADDR_DP_MTPS = 16'h0070;
 
   localparam logic [31:0] ID_VALUE = 32'h50434F4E;
-  localparam logic [7:0] BASE_REVISION = 8'h12;
+  localparam logic [7:0] BASE_REVISION = 8'h13;
   localparam logic [2:0] CONTROL_RESET = 3'b100;
-  localparam int FLAG_BITS = 11;
+  localparam int FLAG_BITS = 12;
   localparam int CORE_GROUP_BITS = 97;
   localparam int ALLOC_BITS = 27;
   localparam int CORE_STATUS_BITS = 192;
@@ -202,6 +202,8 @@ module regs #(
   logic       frl_locked_q;
   logic       timing_match_q;
   logic [3:0] levels_sync;
+  logic [1:0] half_levels_q;
+  logic       clk_switched;
   logic       frl_busy;
   logic       core_busy;
   logic       dp_busy;
@@ -378,7 +380,7 @@ module regs #(
   end
 
   // An event and a clear in the same cycle leave the flag set
-  assign flag_set = {alloc_boundary_done, frl_events[2], frl_events[1], dp_events,
+  assign flag_set = {clk_switched, alloc_boundary_done, frl_events[2], frl_events[1], dp_events,
                      core_events[5], core_events[4], core_events[3], core_events[2],
                      core_events[1], core_events[0], frl_events[0]};
   assign flags_next = (flags_q & ~flag_clear) | flag_set;
@@ -674,7 +676,7 @@ module regs #(
     .dest_clk       (frl_clk),
     .dest_rst_n     (frl_rst_n),
     .dest_link_rst_n(frl_link_dest_rst_n),
-    .dest_event     ({char_errors != 4'd0, lock_lost, frl_overflow}),
+    .dest_event     ({char_errors != 5'd0, lock_lost, frl_overflow}),
     .cfg_clk        (cfg_clk),
     .cfg_link_rst_n (frl_link_cfg_rst_n),
     .cfg_event      (frl_events)
@@ -707,7 +709,7 @@ module regs #(
   logic rs_count_enable;
   logic rs_count_clk;
 
-  assign char_error_enable = !frl_rst_n || char_errors != 4'd0;
+  assign char_error_enable = !frl_rst_n || char_errors != 5'd0;
   assign rs_count_enable = !core_rst_n || rs_block_done || rs_superblock_done;
 
   clk_gate u_char_error_gate (
@@ -800,10 +802,13 @@ module regs #(
     end
   end
 
+  // Each level reads 0 on the register side from the moment its link's crossing reset asserts,
+  // even with its own clock stopped. The clock mux levels are cleared by their reset pins.
   sync2 #(.WIDTH(4)) u_level_sync (
     .clk  (cfg_clk),
     .rst_n(cfg_rst_n),
-    .d    ({dp_clk_is_half, core_clk_is_half, timing_match_q, frl_locked_q}),
+    .d    ({dp_clk_is_half, core_clk_is_half, timing_match_q & core_link_dest_rst_n,
+            frl_locked_q & frl_link_dest_rst_n}),
     .q    (levels_sync)
   );
 
@@ -812,5 +817,12 @@ module regs #(
   assign dp_busy = ~dp_idle | dp_dirty_q;
   assign status = {dp_busy, core_busy, frl_busy, levels_sync[3], levels_sync[2], status_applied_q,
                    levels_sync[1], levels_sync[0]};
+
+  // Rate switch: either half-rate level of STATUS changed in this cycle
+  always_ff @(posedge cfg_clk) begin
+    half_levels_q <= levels_sync[3:2];
+  end
+
+  assign clk_switched = half_levels_q != levels_sync[3:2];
 
 endmodule

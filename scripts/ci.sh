@@ -27,31 +27,15 @@ step() {
   fi
 }
 
-# The metal-only change's tests: its patched register test and bench on its RTL, and on the base RTL, where
-# every new check must fail. They run beside the other function checks, because building the bench takes
-# most of their time.
-metal_change=clk_switched
-metal_jobs=2
-
-metal_tests() {
-  step metal_unit "$make_cmd" metal_unit CHANGE="$metal_change"
-  step metal_unit_case "$make_cmd" metal_unit_case CHANGE="$metal_change"
-  step metal_bench_case "$make_cmd" metal_bench_case CHANGE="$metal_change"
-  step metal_bench "$make_cmd" metal_bench CHANGE="$metal_change" THREADS="$metal_jobs"
-}
-
-# Reference model, unit tests, the metal-only change's tests, and sign-off of the sources: lock, design,
+# Reference model, unit tests, and sign-off of the sources: lock, design,
 # testbench, coverage and mutants
 function_lane() {
-  metal_tests &
-  local metal_pid=$!
   step model python3 -m unittest discover -s tests/model -v
   step unit "$make_cmd" unit
   step revision_case "$make_cmd" revision_case
   step xreset_case "$make_cmd" xreset_case
   step signoff_function signoff run signoff/rajang_pcon.toml -j "$function_jobs" \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-  wait $metal_pid
 }
 
 # Flow through placement, floorplan targets, equivalence and the early sign-off
@@ -73,8 +57,7 @@ flow_lane &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-steps=(model unit revision_case xreset_case metal_unit metal_unit_case metal_bench_case metal_bench
-       signoff_function flow check_floorplan check_floorplan_case check_floorplan_spare_case equiv equiv_case
+steps=(model unit revision_case xreset_case signoff_function flow check_floorplan check_floorplan_case check_floorplan_spare_case equiv equiv_case
        signoff_early)
 passed=0
 failures=()

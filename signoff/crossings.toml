@@ -61,8 +61,15 @@ reason = "Reset pin into its domain's reset synchronizer, and with the pin of th
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clk_rst.u_frl_fifo_wr_rst.u_stage2", "u_clk_rst.u_frl_fifo_rd_rst.u_stage2", "u_clk_rst.u_dp_fifo_wr_rst.u_stage2", "u_clk_rst.u_dp_fifo_rd_rst.u_stage2", "u_clk_rst.u_frl_link_cfg_rst.u_stage2", "u_clk_rst.u_frl_link_dest_rst.u_stage2", "u_clk_rst.u_core_link_cfg_rst.u_stage2", "u_clk_rst.u_core_link_dest_rst.u_stage2", "u_clk_rst.u_dp_link_cfg_rst.u_stage2", "u_clk_rst.u_dp_link_dest_rst.u_stage2"]
-reason = "Crossing reset of one end, which forces that end's pointers and handshake levels to 0 towards the far end as soon as it asserts, so that an end whose clock is stopped never shows the far end an old value. It reaches only the far end's synchronizer first stages, and the far end is held in its own crossing reset from the same pins at the same moment"
+from = ["u_clk_rst.u_frl_fifo_wr_rst.u_stage2", "u_clk_rst.u_frl_fifo_rd_rst.u_stage2", "u_clk_rst.u_dp_fifo_wr_rst.u_stage2", "u_clk_rst.u_dp_fifo_rd_rst.u_stage2"]
+to = ["u_frl_fifo.u_wr_pointer_sync.u_sync.stage1_q*", "u_frl_fifo.u_rd_pointer_sync.u_sync.stage1_q*", "u_dp_fifo.u_wr_pointer_sync.u_sync.stage1_q*", "u_dp_fifo.u_rd_pointer_sync.u_sync.stage1_q*"]
+reason = "Crossing reset of one end of a FIFO crossing. Towards the far end it reaches only the far end's pointer synchronizer first stages, through the AND gates that make this end's Gray pointer read 0 from the moment it asserts, even while this end's clock is stopped. On its own end it is the synchronous reset of the flops it clears (pointers, pointer synchronizers, the FRL read side's slot count and beat valid, the DP read side's head valid, the write side's discard or blocked flag and overflow event), and no flop that it does not clear takes it as data"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.u_frl_link_cfg_rst.u_stage2", "u_clk_rst.u_frl_link_dest_rst.u_stage2", "u_clk_rst.u_core_link_cfg_rst.u_stage2", "u_clk_rst.u_core_link_dest_rst.u_stage2", "u_clk_rst.u_dp_link_cfg_rst.u_stage2", "u_clk_rst.u_dp_link_dest_rst.u_stage2"]
+to = ["u_regs.u_*_xfer.u_req_sync.stage1_q*", "u_regs.u_*_xfer.u_ack_sync.stage1_q*", "u_regs.u_*_snapshot.u_req_sync.stage1_q*", "u_regs.u_*_snapshot.u_ack_sync.stage1_q*", "u_regs.u_*_events.u_toggle_sync.stage1_q*", "u_regs.u_*_events.u_seen_sync.stage1_q*", "u_regs.u_level_sync.stage1_q*"]
+reason = "Crossing reset of one end of a register link. Towards the far end it reaches only the far end's synchronizer first stages, through the AND gates that make this end's request, acknowledge, event toggle, seen copy and status level (FRL lock, timing match) read 0 from the moment it asserts, even while this end's clock is stopped. On its own end it is the synchronous reset of the flops it clears (request, acknowledge, toggle, sent mark, seen copy, event pulse and their synchronizers), and no flop that it does not clear takes it as data: an event stays pending until the seen copy of its toggle has matched on two edges in a row"
 
 [[crossing]]
 scheme = "other"

@@ -15,7 +15,7 @@ revision_case:
 	@if timeout 300 $(call SIM_RUN,tests/regs/files.f,tb_regs) $(call SIM_PARAMETER,METAL_REVISION=1) \
 		> $(BUILD)/tests/revision_case.log 2>&1; then \
 		echo "revision_case: the register test passed a block at metal revision 1"; exit 1; fi
-	@grep -q 'reset value of 0014: read 00001201, expected 00001200' $(BUILD)/tests/revision_case.log || \
+	@grep -q 'reset value of 0014: read 00001301, expected 00001300' $(BUILD)/tests/revision_case.log || \
 		{ tail -5 $(BUILD)/tests/revision_case.log; echo "revision_case: failed for another reason"; exit 1; }
 	@echo "revision_case: the register test failed the block at metal revision 1"
 

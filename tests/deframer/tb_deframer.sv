@@ -95,6 +95,13 @@ module tb_deframer;
   localparam int S_H_TOTAL = S_H_SYNC + S_H_BACK + S_H_ACTIVE + S_H_FRONT;
   localparam int S_V_TOTAL = S_V_SYNC + S_V_BACK + S_V_ACTIVE + S_V_FRONT;
 
+  // eight-line frames with three VSYNC lines, the small format's lines
+  localparam int E_V_SYNC = 3;
+  localparam int E_V_BACK = 1;
+  localparam int E_V_ACTIVE = 2;
+  localparam int E_V_FRONT = 2;
+  localparam int E_V_TOTAL = E_V_SYNC + E_V_BACK + E_V_ACTIVE + E_V_FRONT;
+
   // failure report
   int errors;
 
@@ -236,6 +243,7 @@ module tb_deframer;
   localparam int LINE_RESYNC_MID = 5;
   localparam int LINE_RESYNC_START = 6;
   localparam int LINE_BURST = 7;
+  localparam int LINE_SKIPPED = 8;
 
   int islands_per_line;
   int burst_length;
@@ -243,6 +251,15 @@ module tb_deframer;
   task automatic emit_frame(input int h_active, input int h_sync, input int h_back, input int h_front,
                             input int v_sync, input int v_back, input int v_active, input int v_front,
                             input int special_line, input int special_kind);
+    emit_frame_from(0, h_active, h_sync, h_back, h_front, v_sync, v_back, v_active, v_front, special_line,
+                    special_kind);
+  endtask
+
+  // The frame's lines from first_line on. LINE_SKIPPED puts a parse error at the start of a block,
+  // so that the whole line is skipped with the rest of that block.
+  task automatic emit_frame_from(input int first_line, input int h_active, input int h_sync, input int h_back,
+                                 input int h_front, input int v_sync, input int v_back, input int v_active,
+                                 input int v_front, input int special_line, input int special_kind);
     int h_total;
     int v_total;
     bit vsync;
@@ -251,11 +268,15 @@ module tb_deframer;
     int first_units;
     h_total = h_sync + h_back + h_active + h_front;
     v_total = v_sync + v_back + v_active + v_front;
-    for (int line = 0; line < v_total; line++) begin
+    for (int line = first_line; line < v_total; line++) begin
       vsync = line < v_sync;
       active = line >= v_sync + v_back && line < v_sync + v_back + v_active;
       if (line == special_line && special_kind == LINE_RESYNC_START) begin
         lose_block();
+      end
+      if (line == special_line && special_kind == LINE_SKIPPED) begin
+        close_block();
+        emit_bad_type();
       end
       if (line == special_line && special_kind == LINE_BURST) begin
         emit_blank(1'b1, vsync, 1'b1, h_sync);
@@ -305,12 +326,20 @@ module tb_deframer;
         emit_blank(1'b1, vsync, 1'b1, h_sync);
         emit_blank(1'b0, vsync, 1'b0, h_total - h_sync);
       end
+      if (line == special_line && special_kind == LINE_SKIPPED) begin
+        close_block();
+      end
     end
   endtask
 
   task automatic emit_small_frame(input int special_line, input int special_kind);
     emit_frame(S_H_ACTIVE, S_H_SYNC, S_H_BACK, S_H_FRONT, S_V_SYNC, S_V_BACK, S_V_ACTIVE, S_V_FRONT,
                special_line, special_kind);
+  endtask
+
+  task automatic emit_eight_line_frame(input int first_line, input int special_line, input int special_kind);
+    emit_frame_from(first_line, S_H_ACTIVE, S_H_SYNC, S_H_BACK, S_H_FRONT, E_V_SYNC, E_V_BACK, E_V_ACTIVE,
+                    E_V_FRONT, special_line, special_kind);
   endtask
 
   // Reference model, one word at a time, written from the packet and line rules.
@@ -353,6 +382,8 @@ module tb_deframer;
   bit           m_frame_seen;
   bit           m_frame_broken;
 
+  // The line before a resync is lost, and it counts as a VSYNC line, so no frame starts until a line
+  // without VSYNC has been seen.
   task automatic model_abort();
     if (m_line_written) begin
       expect_lb.push_back({3'b100, 120'd0});
@@ -360,6 +391,25 @@ module tb_deframer;
     m_line_open = 1'b0;
     m_line_written = 1'b0;
     m_frame_broken = 1'b1;
+    m_previous_vsync = 1'b1;
+  endtask
+
+  // core reset: the line before is unknown as after a resync, and no frame has been seen
+  task automatic model_reset();
+    m_skip = 1'b1;
+    m_remaining = 0;
+    m_in_video = 1'b0;
+    m_line_open = 1'b0;
+    m_line_written = 1'b0;
+    m_frame_pending = 1'b0;
+    m_previous_vsync = 1'b1;
+    m_frame_seen = 1'b0;
+    m_frame_broken = 1'b0;
+    foreach (expect_meas[i]) begin
+      expect_meas[i] = 16'd0;
+    end
+    expect_meas_valid = 1'b0;
+    expect_match = 1'b0;
   endtask
 
   task automatic model_parse_error();
@@ -562,6 +612,7 @@ module tb_deframer;
   int  parse_errors;
   int  overflows;
   int  mismatches;
+  int  frame_start_writes [$];
   int  lb_words;
   int  sdp_words;
   bit  grant_before;
@@ -618,6 +669,9 @@ module tb_deframer;
             fail($sformatf("line-buffer write %0d: got %h %h expected %h %h", lb_words,
                            lb_wr_flags, lb_wr_data, expected[122:120], expected[119:0]));
           end
+        end
+        if (lb_wr_flags[1]) begin
+          frame_start_writes.push_back(lb_words);
         end
         lb_words++;
       end
@@ -764,6 +818,58 @@ module tb_deframer;
     end
   endtask
 
+  // Checks of the frame rule apart from the reference model. The offsets are those of the writes
+  // with frame_start among the writes from first_write on.
+  function automatic string offset_list(input int offsets [$]);
+    string text;
+    text = "";
+    foreach (offsets[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", offsets[i])};
+    end
+    return (offsets.size() == 0) ? "none" : text;
+  endfunction
+
+  task automatic expect_frame_starts(input string name, input int first_write, input int offsets [$]);
+    int seen [$];
+    bit same;
+    foreach (frame_start_writes[i]) begin
+      if (frame_start_writes[i] >= first_write) begin
+        seen.push_back(frame_start_writes[i] - first_write);
+      end
+    end
+    same = seen.size() == offsets.size();
+    foreach (offsets[i]) begin
+      if (same && seen[i] != offsets[i]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      fail($sformatf("%s: frame_start on writes %s of the phase, expected %s", name, offset_list(seen),
+                     offset_list(offsets)));
+    end
+  endtask
+
+  // The eight-line format measured, or nothing measured yet, and no timing_mismatch since the count given
+  task automatic expect_measurement(input string name, input bit valid, input int mismatches_before);
+    logic [15:0] expected [6];
+    expected = '{S_H_TOTAL, S_H_ACTIVE, S_H_SYNC, E_V_TOTAL, E_V_ACTIVE, E_V_SYNC};
+    if (!valid) begin
+      expected = '{0, 0, 0, 0, 0, 0};
+    end
+    if (meas_h_total !== expected[0] || meas_h_active !== expected[1] || meas_h_sync !== expected[2]
+        || meas_v_total !== expected[3] || meas_v_active !== expected[4] || meas_v_sync !== expected[5]
+        || meas_valid !== valid || timing_match !== valid) begin
+      fail($sformatf({"%s: measured %0d %0d %0d %0d %0d %0d valid %0b match %0b, ",
+                      "expected %0d %0d %0d %0d %0d %0d valid %0b match %0b"},
+                     name, meas_h_total, meas_h_active, meas_h_sync, meas_v_total, meas_v_active, meas_v_sync,
+                     meas_valid, timing_match, expected[0], expected[1], expected[2], expected[3], expected[4],
+                     expected[5], valid, valid));
+    end
+    if (mismatches != mismatches_before) begin
+      fail($sformatf("%s: %0d timing mismatches", name, mismatches - mismatches_before));
+    end
+  endtask
+
   initial begin
     errors = 0;
     rst_n = 1'b0;
@@ -791,7 +897,7 @@ module tb_deframer;
     phase_first_block = 0;
     m_skip = 1'b1;
     m_remaining = 0;
-    m_previous_vsync = 1'b0;
+    m_previous_vsync = 1'b1;
     foreach (expect_meas[i]) begin
       expect_meas[i] = 16'd0;
     end
@@ -967,6 +1073,72 @@ module tb_deframer;
     if (dut.u_timing.last_total != 16'd0 || dut.u_timing.last_active != 16'd0
         || dut.u_timing.last_sync != 16'd0) begin
       fail("last active line kept through a core reset");
+    end
+
+    // Restarts that end inside the vertical sync, in frames of eight lines with three VSYNC lines. The
+    // frame cut by the restart must be neither marked nor measured.
+    cfg_v_active = 16'(E_V_ACTIVE);
+    cfg_v_total = 16'(E_V_TOTAL);
+    cfg_v_sync = 16'(E_V_SYNC);
+    gap_rate = 10;
+    block_gap = 40;
+    lb_stall_rate = 10;
+    close_chance = 0;
+    islands_per_line = 1;
+    for (int variant = 0; variant < 2; variant++) begin
+      string name;
+      int first_write;
+      int mismatches_before;
+      name = (variant == 0) ? "reset in vsync" : "reset in vsync, first block with resync";
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      model_reset();
+      repeat (3) @(posedge clk);
+
+      // frame 0 from its second VSYNC line, then frame 1
+      next_resync = variant == 1;
+      first_write = lb_words;
+      mismatches_before = mismatches;
+      emit_eight_line_frame(1, -1, LINE_PLAIN);
+      emit_eight_line_frame(0, -1, LINE_PLAIN);
+      run_phase(name);
+      expect_frame_starts(name, first_write, {E_V_ACTIVE * S_H_ACTIVE / 4});
+      expect_measurement(name, 1'b0, mismatches_before);
+
+      // frame 2 starts and measures frame 1
+      first_write = lb_words;
+      emit_eight_line_frame(0, -1, LINE_PLAIN);
+      run_phase({name, ", next frame"});
+      expect_frame_starts({name, ", next frame"}, first_write, {0});
+      expect_measurement({name, ", next frame"}, 1'b1, mismatches_before);
+    end
+
+    // A resync that loses the first VSYNC line with its block, and a parse error whose skipped rest of
+    // block holds that line. The measurement of the frame before stays.
+    for (int variant = 0; variant < 2; variant++) begin
+      string name;
+      int first_write;
+      int mismatches_before;
+      name = (variant == 0) ? "resync in vsync" : "parse error in vsync";
+      first_write = lb_words;
+      mismatches_before = mismatches;
+      if (variant == 0) begin
+        emit_eight_line_frame(0, 1, LINE_RESYNC_START);
+      end else begin
+        emit_eight_line_frame(0, 0, LINE_SKIPPED);
+      end
+      emit_eight_line_frame(0, -1, LINE_PLAIN);
+      run_phase(name);
+      expect_frame_starts(name, first_write, {E_V_ACTIVE * S_H_ACTIVE / 4});
+      expect_measurement(name, 1'b1, mismatches_before);
+
+      first_write = lb_words;
+      emit_eight_line_frame(0, -1, LINE_PLAIN);
+      run_phase({name, ", next frame"});
+      expect_frame_starts({name, ", next frame"}, first_write, {0});
+      expect_measurement({name, ", next frame"}, 1'b1, mismatches_before);
     end
 
     $display("checked %0d line-buffer writes, %0d SDP words, %0d parse errors, %0d overflows, %0d mismatches",

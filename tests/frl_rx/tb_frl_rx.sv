@@ -26,7 +26,7 @@ module tb_frl_rx;
   logic frl_locked;
   logic lock_lost;
   logic superblock;
-  logic [3:0] char_error_count;
+  logic [4:0] char_error_count;
 
   always #(HALF_PERIOD) clk = ~clk;
 
@@ -87,6 +87,10 @@ module tb_frl_rx;
   int enable_sb = -1;
   int burst_sb = -1;
   int error_count = 0;
+  int prefix_error_percent = 0;
+  int invalid_sb [$];
+  int invalid_lane [$];
+  int disabled_errors = 0;
 
   // Expected behaviour, superblock by superblock
   bit sb_is_sr [$];
@@ -113,11 +117,20 @@ module tb_frl_rx;
 
   function automatic bit needs_sr(int sb);
     return sb % 3 == 0 || in_list(sb - 1, missing_sb) || in_list(sb - 1, mixed_sb) || sb == enable_sb + 1
-        || sb == burst_sb + 1;
+        || sb == burst_sb + 1 || in_list(sb - 1, invalid_sb);
   endfunction
 
   function automatic bit start_good(int sb);
-    return !in_list(sb, missing_sb) && !in_list(sb, mixed_sb);
+    return !in_list(sb, missing_sb) && !in_list(sb, mixed_sb) && !in_list(sb, invalid_sb);
+  endfunction
+
+  // Invalid characters of the three kinds: 00, 11, and 10 with a payload that is neither start
+  function automatic logic [17:0] invalid_character(int kind, logic [15:0] payload);
+    case (kind % 3)
+      0: return {2'b00, payload};
+      1: return {2'b11, payload};
+      default: return {2'b10, (payload == 16'hF0F0 || payload == 16'h0F0F) ? 16'h1234 : payload};
+    endcase
   endfunction
 
   // Superblock-level model of lock: two good boundaries lock, a bad one unlocks
@@ -199,15 +212,22 @@ module tb_frl_rx;
   task automatic build_streams();
     logic [15:0] state [4];
     int error_places [$];
+    int disabled_places [$];
+    expected.delete();
+    expected_errors = 0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_chars[lane].delete();
       state[lane] = SEEDS[lane];
       for (int i = 0; i < prefix + skew[lane]; i++) begin
-        lane_chars[lane].push_back({2'b01, payload_of(run_number, 999, i + 16 * lane)});
+        logic [17:0] character;
+        character = {2'b01, payload_of(run_number, 999, i + 16 * lane)};
+        if (prefix_error_percent > 0 && $urandom_range(99) < prefix_error_percent) begin
+          character = invalid_character($urandom_range(2), character[15:0]);
+          expected_errors++;
+        end
+        lane_chars[lane].push_back(character);
       end
     end
-    expected.delete();
-    expected_errors = 0;
 
     // Errors only in fully delivered superblocks
     for (int i = 0; i < error_count; i++) begin
@@ -216,6 +236,11 @@ module tb_frl_rx;
       if (sb_delivered[sb] && !sb_may_cut[sb]) begin
         error_places.push_back(sb * DATA_CHARACTERS + $urandom_range(DATA_CHARACTERS - 1));
       end
+    end
+
+    // Invalid characters in a superblock that lies wholly inside the disabled stretch
+    for (int i = 0; i < disabled_errors; i++) begin
+      disabled_places.push_back((disable_sb + 1) * DATA_CHARACTERS + $urandom_range(DATA_CHARACTERS - 1));
     end
 
     for (int sb = 0; sb < superblocks; sb++) begin
@@ -233,6 +258,12 @@ module tb_frl_rx;
         foreach (mixed_sb[i]) begin
           if (mixed_sb[i] == sb && mixed_lane[i] == lane) begin
             start = sb_is_sr[sb] ? SSB : SR;
+          end
+        end
+        foreach (invalid_sb[i]) begin
+          if (invalid_sb[i] == sb && invalid_lane[i] == lane) begin
+            start = invalid_character(i, payload_of(run_number, sb, 6000));
+            expected_errors++;
           end
         end
         lane_chars[lane].push_back(start);
@@ -257,6 +288,9 @@ module tb_frl_rx;
           endcase
           expected[expected.size() - 1] = key;
           expected_errors++;
+        end
+        if (in_list(sb * DATA_CHARACTERS + index, disabled_places)) begin
+          character = invalid_character(index, payload ^ key);
         end
         lane_chars[lane].push_back(character);
       end
@@ -542,6 +576,39 @@ module tb_frl_rx;
     common_gap_percent = 5;
     error_count = 30;
     run_case("random skew");
+
+    // Invalid characters in start positions, one while searching and two while locked, in columns
+    // whose other lanes carry SSB and SR
+    superblocks = 12;
+    skew = '{2, 0, 5, 3};
+    prefix = 10;
+    lane_gap_percent = 0;
+    common_gap_percent = 0;
+    error_count = 0;
+    invalid_sb = {1, 5, 9};
+    invalid_lane = {0, 2, 2};
+    run_case("invalid starts");
+    invalid_sb = {};
+    invalid_lane = {};
+
+    // Data characters only for 8 us, every lane valid in every cycle and about 1% invalid, while
+    // the receiver searches
+    superblocks = 2;
+    prefix = 5400;
+    prefix_error_percent = 1;
+    run_case("invalid while searching");
+    prefix_error_percent = 0;
+
+    // Invalid characters while frl_enable is 0 are not counted
+    superblocks = 8;
+    prefix = 10;
+    disable_sb = 2;
+    enable_sb = 4;
+    disabled_errors = 20;
+    run_case("invalid while disabled");
+    disable_sb = -1;
+    enable_sb = -1;
+    disabled_errors = 0;
 
     $display("TEST PASS");
     $finish;

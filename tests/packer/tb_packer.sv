@@ -527,6 +527,7 @@ module tb_packer;
   int           sdp_run;
   int           longest_sdp_run;
   int           group_base_at_change;
+  int           empty_line_units;
 
   function automatic logic [119:0] received_group(input int group);
     logic [119:0] value;
@@ -653,6 +654,9 @@ module tb_packer;
             line_frame = word[8];
             line_groups = word[31:16];
             line_index = word[47:32];
+            if (line_groups == 0) begin
+              empty_line_units++;
+            end
             if (line_frame[0] != msa_pending) begin
               fail($sformatf("LINE with frame start %0d after MSA %0d", line_frame, msa_pending));
             end
@@ -1118,6 +1122,38 @@ module tb_packer;
     end
     reload_allocation(10, 40, 25, 129);
     steady(3000, "after a one-cycle core reset");
+
+    // Stops by a core group with stream_enable and H_ACTIVE both 0, as the defaults after a cfg reset
+    // bring, at several cycles from a line start reaching the head of the prefetch queue. A LINE unit
+    // must take its G from the group that runs the stream. The supply stops with the stream and
+    // restarts a cycle after H_ACTIVE, so that the models never build a line of no groups.
+    cfg_h_active <= 16'd16;
+    group_allowed[1] = 4;
+    group_base_at_change = group_store.size();
+    wait_line_groups(4);
+    group_allowed[0] = 4;
+    load_allocation(1, 63, 60, 0, 1'b0);
+    wait_applied();
+    for (int stop = 0; stop < 60; stop++) begin
+      int empty_before;
+      empty_before = empty_line_units;
+      wait_line_start_at_head();
+      run_cycles(stop % 6);
+      supply_on = 1'b0;
+      cfg_stream_enable <= 1'b0;
+      cfg_h_active <= 16'd0;
+      run_cycles(200);
+      if (empty_line_units != empty_before) begin
+        fail($sformatf("stop %0d by the default core group at cycle %0d after a line start reached the head: %s",
+                       stop, stop % 6, "LINE unit with G = 0"));
+      end
+      cfg_stream_enable <= 1'b1;
+      cfg_h_active <= 16'd16;
+      run_cycles(1);
+      supply_on = 1'b1;
+      run_cycles(200);
+    end
+    steady(3000, "after stops by the default core group");
 
     $display("%0d MTPs checked (%0d saturated), payload %0d of %0d eligible slots",
              mtps_checked, mtps_saturated, payload_total, eligible_total);

@@ -5,7 +5,7 @@ module tb_revision;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_REVISION = 16'h0014;
-  localparam logic [7:0] BASE_REVISION = 8'h12;
+  localparam logic [7:0] BASE_REVISION = 8'h13;
 
   logic core_clk_full = 1'b0;
   logic core_clk_half = 1'b0;
