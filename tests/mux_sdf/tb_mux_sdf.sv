@@ -58,11 +58,8 @@ module tb_mux_sdf;
   localparam real DP_FULL = 1.6;
   localparam real DP_HALF = 3.2;
   localparam real TOLERANCE = 0.002;
-  // Rise and fall delays of the tree's buffers differ, so a steady clock's high and low phases already
-  // part by a few ps at the pins: the limit gives 10 ps for it, far less than any switching glitch.
-  localparam real DUTY_ALLOWANCE = 0.010;
-  localparam real CORE_LIMIT = CORE_FULL / 2.0 - DUTY_ALLOWANCE;
-  localparam real DP_LIMIT = DP_FULL / 2.0 - DUTY_ALLOWANCE;
+  localparam real CORE_LIMIT = CORE_FULL / 2.0;
+  localparam real DP_LIMIT = DP_FULL / 2.0;
   // A clock edge through the tree that arrives sooner than this means the delays were not applied
   localparam real LEAST_INSERTION = 0.05;
 
