@@ -344,3 +344,4 @@ include flow/spares.mk
 include tests/xreset.mk
 include flow/metal_change.mk
 include tests/metal_tests.mk
+include tests/interrupt.mk

@@ -34,6 +34,8 @@ function_lane() {
   step unit "$make_cmd" unit
   step revision_case "$make_cmd" revision_case
   step xreset_case "$make_cmd" xreset_case
+  step interrupt_bench "$make_cmd" interrupt_bench
+  step interrupt_bench_case "$make_cmd" interrupt_bench_case
   step signoff_function signoff run signoff/rajang_pcon.toml -j "$function_jobs" \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
@@ -57,7 +59,7 @@ flow_lane &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-steps=(model unit revision_case xreset_case signoff_function flow check_floorplan check_floorplan_case check_floorplan_spare_case equiv equiv_case
+steps=(model unit revision_case xreset_case interrupt_bench interrupt_bench_case signoff_function flow check_floorplan check_floorplan_case check_floorplan_spare_case equiv equiv_case
        signoff_early)
 passed=0
 failures=()

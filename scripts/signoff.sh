@@ -50,6 +50,8 @@ models_lane() {
   step abstract_check_case $lane_make abstract_check_case THREADS=4
 }
 netlist_lane() {
+  step interrupt_bench $lane_make interrupt_bench
+  step interrupt_bench_case $lane_make interrupt_bench_case
   step scan_shift $lane_make scan_shift DFT_STAGE=final
   step scan_case $lane_make scan_case DFT_STAGE=final
   step scan_gate_case $lane_make scan_gate_case DFT_STAGE=final
@@ -70,7 +72,7 @@ models_lane &
 netlist_lane &
 mux_lane &
 wait
-steps+=(targets targets_cases worst_paths spare_reach spare_reach_case spare_check_case spare_use_case abstract_check abstract_check_case scan_shift scan_case scan_gate_case xprop xprop_case
+steps+=(targets targets_cases worst_paths spare_reach spare_reach_case spare_check_case spare_use_case abstract_check abstract_check_case interrupt_bench interrupt_bench_case scan_shift scan_case scan_gate_case xprop xprop_case
         gate_bench gate_case gate_revision gate_revision_case xreset_gate mux_sdf mux_sdf_case)
 
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record to renew runs/signoff.csv
