@@ -53,13 +53,14 @@ flow_lane() {
 }
 
 start=$(date +%s)
+step bench_design "$make_cmd" bench_design
 function_lane &
 function_pid=$!
 flow_lane &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-steps=(model unit revision_case xreset_case interrupt_bench interrupt_bench_case signoff_function flow check_floorplan check_floorplan_case check_floorplan_spare_case equiv equiv_case
+steps=(bench_design model unit revision_case xreset_case interrupt_bench interrupt_bench_case signoff_function flow check_floorplan check_floorplan_case check_floorplan_spare_case equiv equiv_case
        signoff_early)
 passed=0
 failures=()

@@ -25,8 +25,9 @@ step() {
 }
 
 start=$(date +%s)
+step bench_design "$make_cmd" bench_design
 step layout "$make_cmd" final views picture
-steps+=(layout)
+steps+=(bench_design layout)
 
 # The base of later metal-only changes: the layout just built must equal the sums that the release commits
 step base_check "$make_cmd" -o build/final/rajang_pcon.odb base_check

@@ -1,6 +1,7 @@
 # Sign-off configuration of rajang_pcon; the limits are the specification's
 include = ["signoff/rajang_pcon.limits.toml", "signoff/crossings.toml"]
-design = "design.json"
+# design.json with the released testbench patched for the rate-switch interrupt (make bench_design)
+design = "build/interrupt_bench/design.json"
 patience = 3
 
 [files]

@@ -5,7 +5,8 @@ GATE_TESTS ?= reset_bounce rate_switch
 # With the other lanes of make signoff beside it, reset_bounce had passed 26 of its 29 points on the routed
 # netlist after 900 s
 GATE_TIMEOUT := 1800
-BENCH_FILES := tb/tb_dp_monitor.sv tb/tb_rajang_pcon.sv
+# The testbench with the interrupt's checks (tests/interrupt.mk)
+BENCH_FILES = $(BUILD)/interrupt_bench/tb/tb_dp_monitor.sv $(BUILD)/interrupt_bench/tb/tb_rajang_pcon.sv
 
 .PHONY: gate_bench gate_case
 
@@ -42,7 +43,7 @@ define gate_runs
 endef
 
 # The runs of GATE_TESTS on a copy of the netlist of DFT_STAGE, zero delay
-gate_bench: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+gate_bench: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb bench_design
 	$(call dft_netlist,$(GATE_DIR)/$(DFT_STAGE),$(DFT_NETLIST))
 	$(call gate_files,$(GATE_DIR)/$(DFT_STAGE))
 	@$(call gate_runs,$(GATE_DIR)/$(DFT_STAGE),$(GATE_TESTS)); \
@@ -52,7 +53,7 @@ gate_bench: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
 # The same on a copy whose dp reset input is cut off inside the block: every run must fail
 GATE_CASE_PORT ?= dp_rst_n
 GATE_CASE_TESTS ?= reset_bounce
-gate_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb
+gate_case: $(BUILD)/$(DFT_STAGE)/$(DESIGN).odb bench_design
 	@rm -rf $(GATE_DIR)/case && mkdir -p $(GATE_DIR)/case
 	@python3 tests/cases/xprop/cut_reset.py $(DFT_NETLIST) $(GATE_DIR)/case/cut.v $(GATE_CASE_PORT)
 	$(call dft_netlist,$(GATE_DIR)/case/run,$(GATE_DIR)/case/cut.v)

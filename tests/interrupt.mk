@@ -1,5 +1,6 @@
 # The top-level testbench with the rate-switch interrupt's checks. The released testbench is held as it
-# is, so make applies tests/interrupt/tb.patch to a copy and runs every bench run on the RTL.
+# is, so make applies tests/interrupt/tb.patch to a copy, which the sign-off's bench, the netlist runs and
+# interrupt_bench use.
 
 INTERRUPT_DIR := $(BUILD)/interrupt_bench
 INTERRUPT_RUNS := workload half rs_errors resets,reset_bounce rate_switch islands alloc cases lane_lead \
@@ -12,7 +13,7 @@ INTERRUPT_CASE_RUNS := half rate_switch resets,reset_bounce
 
 # Patched copy of the testbench in folder $(1)
 define interrupt_tb
-	@rm -rf $(1) && mkdir -p $(1)/tb
+	@rm -rf $(1)/tb && mkdir -p $(1)/tb
 	@cp tb/tb_dp_monitor.sv tb/tb_rajang_pcon.sv $(1)/tb/
 	@cd $(1) && patch -p1 --quiet < $(CURDIR)/tests/interrupt/tb.patch
 endef
@@ -21,13 +22,28 @@ endef
 interrupt_files = { LC_ALL=C ls $(1)/*_pkg.sv; LC_ALL=C ls $(1)/*.sv | grep -v '_pkg\.sv$$'; \
                     ls tb/cells/*.sv tb/ram/*.sv; printf '%s\n' $(2)/tb/tb_dp_monitor.sv $(2)/tb/tb_rajang_pcon.sv; }
 
-interrupt_bench:
+# The patched copy, and the design description that the sign-off reads: design.json with the copy as
+# the bench. Both are files that make renews only when their sources change, so that runs side by side
+# never see them rewritten.
+$(INTERRUPT_DIR)/tb/tb_rajang_pcon.sv: tb/tb_rajang_pcon.sv tb/tb_dp_monitor.sv tests/interrupt/tb.patch
 	$(call interrupt_tb,$(INTERRUPT_DIR))
-	@$(call interrupt_files,rtl,$(INTERRUPT_DIR)) > $(INTERRUPT_DIR)/files.f
+
+$(INTERRUPT_DIR)/design.json: design.json $(INTERRUPT_DIR)/tb/tb_rajang_pcon.sv
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["bench"]["files"] = [sys.argv[1] + "/" + name if name.startswith("tb/") else name \
+		                            for name in design["bench"]["files"]]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(INTERRUPT_DIR)
+
+.PHONY: bench_design
+bench_design: $(INTERRUPT_DIR)/design.json
+
+interrupt_bench: bench_design
+	@mkdir -p $(INTERRUPT_DIR)/runs
+	@$(call interrupt_files,rtl,$(INTERRUPT_DIR)) > $(INTERRUPT_DIR)/runs/files.f
 	@failed=0; \
 	for test in $(INTERRUPT_RUNS); do \
-		log=$(INTERRUPT_DIR)/$$test.log; \
-		timeout 600 $(call SIM_RUN,$(INTERRUPT_DIR)/files.f,tb_rajang_pcon) +test=$$test > $$log 2>&1; \
+		log=$(INTERRUPT_DIR)/runs/$$test.log; \
+		timeout 600 $(call SIM_RUN,$(INTERRUPT_DIR)/runs/files.f,tb_rajang_pcon) +test=$$test > $$log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 		echo "interrupt_bench: $$test: $${verdict:-no verdict}"; \
 		case "$$verdict" in "BENCH PASS") ;; *) grep '^CHECK FAIL' $$log | head -5; failed=1;; esac; \
@@ -35,6 +51,7 @@ interrupt_bench:
 	exit $$failed
 
 interrupt_bench_case:
+	@rm -rf $(INTERRUPT_DIR)_case
 	$(call interrupt_tb,$(INTERRUPT_DIR)_case)
 	@mkdir -p $(INTERRUPT_DIR)_case/base
 	@git archive $(INTERRUPT_CASE_COMMIT) rtl | tar -x -C $(INTERRUPT_DIR)_case/base
