@@ -144,7 +144,7 @@ module tb_xreset;
   logic [3:0] wr_bin_at_rd;
   logic [3:0] wr_bin;
   logic [3:0] rd_bin_at_wr;
-  logic [3:0] char_error_count;
+  logic [4:0] char_error_count;
   logic       rd_crossing_rst_n;
   logic       wr_crossing_rst_n;
   logic       core_domain_rst_n;
@@ -170,10 +170,11 @@ module tb_xreset;
                           dut.\u_frl_fifo/u_rd_pointer_sync/bin[2]$_SDFF_PP0_ .QN,
                           dut.\u_frl_fifo/u_rd_pointer_sync/bin[1]$_SDFF_PP0_ .QN,
                           dut.\u_frl_fifo/u_rd_pointer_sync/bin[0]$_SDFF_PP0_ .QN};
-  assign char_error_count = ~{dut.\u_frl_rx/u_framer/char_error_count[3]$_SDFF_PP0_ .QN,
-                              dut.\u_frl_rx/u_framer/char_error_count[2]$_SDFF_PP0_ .QN,
-                              dut.\u_frl_rx/u_framer/char_error_count[1]$_SDFF_PP0_ .QN,
-                              dut.\u_frl_rx/u_framer/char_error_count[0]$_SDFF_PP0_ .QN};
+  assign char_error_count = ~{dut.\u_frl_rx/char_error_count[4]$_SDFF_PP0_ .QN,
+                              dut.\u_frl_rx/char_error_count[3]$_SDFF_PP0_ .QN,
+                              dut.\u_frl_rx/char_error_count[2]$_SDFF_PP0_ .QN,
+                              dut.\u_frl_rx/char_error_count[1]$_SDFF_PP0_ .QN,
+                              dut.\u_frl_rx/char_error_count[0]$_SDFF_PP0_ .QN};
   assign rd_crossing_rst_n = dut.\u_clk_rst/u_frl_fifo_rd_rst/u_bypass .Y;
   assign wr_crossing_rst_n = dut.\u_clk_rst/u_frl_fifo_wr_rst/u_bypass .Y;
   assign core_domain_rst_n = dut.\u_clk_rst/u_core_rst/u_bypass .Y;
@@ -482,7 +483,7 @@ module tb_xreset;
   real     event_latency = -1.0;
 
   always @(negedge frl_clk) begin
-    if (char_error_count != 4'd0 && event_edge == 0.0) event_edge = $realtime + FRL_PERIOD / 2.0;
+    if (char_error_count != 5'd0 && event_edge == 0.0) event_edge = $realtime + FRL_PERIOD / 2.0;
   end
 
   task automatic calibrate_event();
