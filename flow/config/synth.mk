@@ -15,5 +15,8 @@ export CLOCK_GATE_MIN_BITS := 8
 # At most 32 registers behind one gate, a group that the tree builder drives from one buffer
 export CLOCK_GATE_MAX_BITS := 32
 # Never gated: the clock and reset unit, the pacer loop (no room for a gate's enable in its one-cycle
-# budget), and every synchronizer and Gray pointer of the crossings
-export CLOCK_GATE_EXCEPT := u_clk_rst/* */u_pacer/* *_sync/* */u_sync/* */u_wr_pointer/* */u_rd_pointer/*
+# budget), every synchronizer and Gray pointer of the crossings, and the encoder's assembly entries. Those
+# already stand behind a gate of the RTL each, and a second gate behind it made them the deepest branch
+# of the dp_clk tree, to which the tree builder held every dp register (349 ps of insertion at SS).
+export CLOCK_GATE_EXCEPT := u_clk_rst/* */u_pacer/* *_sync/* */u_sync/* */u_wr_pointer/* */u_rd_pointer/* \
+                            u_encoder/g_assembly*
