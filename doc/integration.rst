@@ -68,13 +68,13 @@ time (no source, link training). The block then only holds the FRL side, and the
 the DP side go on.
 
 frl_clk and dp_clk reach their registers within 350 ps of the clock pin in both functional modes,
-mux included. On the delivered layout the latest of them sees the edge about 302 ps after the pin at
+mux included. On the delivered layout the latest of them sees the edge about 290 ps after the pin at
 the slow corner (see `Clock insertion`_). core_clk and cfg_clk have no such limit, and their
 insertion is in the Liberty views. The skew at each domain's registers stays within 80 ps.
 
 Inside the block, the clocks of the seven SRAM macros and of many register groups are gated. Each
 macro has its own gate beside it, which passes an edge only in a cycle with a read or write. The
-register groups have 52 gates written in the RTL and 255 inferred by synthesis, besides the 24 entry
+register groups have 52 gates written in the RTL and 239 inferred by synthesis, besides the 24 entry
 gates of the two crossing FIFOs. Every gate is a library integrated clock gate (ICG) cell with its
 test enable on scan_en. Nothing changes at the ports, because the gates sit in the trees behind the
 clock muxes and their delay is part of the insertion figures. In shift, scan_en holds every gate's
@@ -313,9 +313,9 @@ Pins and supplies
 The die is 225.072 x 140.67 um with its origin at the south-west corner, and the core is inset by
 2.16 um on every side. Signal pins are 84 x 24 nm shapes on M4 on the west and east edges and 24 x 84
 nm shapes on M5 on the north edge, and the south edge has none. The positions below are the pin
-centres of the routed layout of commit f27fdcd (record 08), which the delivered LEF repeats. The
+centres of the routed layout of release 1.3 (record 10), which the delivered LEF repeats. The
 clock pins follow their domains' registers and the north pins their regions, so a release with a new
-placement can move them along the north edge, as release 1.2 did by up to 34 um (core_rst_n).
+placement can move them along the north edge, as release 1.3 did by up to 15 um (test_mode).
 
 The floorplan places the lane pins itself. They run up the west and east edges in lane order from the
 south end, lane n in bit order from its lowest bit, and are spread evenly over the core's height (y
@@ -381,30 +381,27 @@ no bit order and may change with the next layout.
    * - north edge (M5), from west to east
      - x (um)
    * - frl_clk
-     - 26.6
+     - 27.2
    * - reg_wdata[31:16]
      - 52.6 to 54.1
    * - scan_en
      - 86.5
    * - frl_rst_n
      - 92.5
+   * - core_clk_sel
+     - 106.0
+   * - core_rst_n
+     - 111.2
    * - scan_clk
      - 112.5
-   * - core_clk_sel
-     - 113.4
-   * - test_mode
-     - 117.4
-   * - core_rst_n
-     - 120.5
    * - scan_out (8) and scan_in (8), mixed
-     - 124.0 to 127.1
-   * - cfg_rst_n
-     - 135.9
-   * - core_clk_full, core_clk_half
-     - 136.7 and 137.7
+     - 126.9 to 129.3
+   * - test_mode
+     - 132.2
    * - reg_wdata[15:0], reg_addr (16), reg_rdata (32), reg_irq, reg_req, reg_write, reg_ack and
-       reg_err, mixed, with cfg_clk at x 152.6
-     - 141.0 to 160.3
+       reg_err, mixed, with cfg_rst_n at x 135.9, core_clk_full and core_clk_half at 136.9 and 137.9,
+       and cfg_clk at 145.0
+     - 135.7 to 156.8
    * - dp_clk_sel, dp_rst_n
      - 174.3 and 174.4
    * - dp_clk_full, dp_clk_half
@@ -591,11 +588,8 @@ Figures of the delivered layout
 ===============================
 
 The figures below belong to one layout and are refreshed together with each delivery. They are
-those of the routed layout of commit f27fdcd (record 08), the candidate for release 1.2, whose
-spare cells and revision ties load no clock tree. Release 1.2.1 keeps them: its pins, clock insertion
-of frl_clk and dp_clk, power (45.9 mW) and IR drop (1.83%) are those below, and only cfg_clk changes,
-with 671 sinks instead of 667 and a skew of 6.2 ps instead of 5.1 ps at FF (record 09). Its views are
-in eco/clk_switched/views/.
+those of the routed layout of release 1.3 (record 10), whose spare cells and revision ties load no
+clock tree.
 
 Clock insertion
 ---------------
@@ -604,8 +598,8 @@ The insertion delay runs from the clock pin to the clock pins of the domain's re
 glitch-free mux, the scan clock mux and the clock gates included. It is measured with each mode's SDC
 without driving cells, as the Liberty views are written, so no external driver is counted, and the
 early figure carries the constraints' early derate (0.95) and the late one their late derate (1.05).
-The frl domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain
-1,124, of which 128 drive dp_tx_data. The spare flops are on no tree.
+The frl domain has 3,115 registers, of which 148 take frl_rx_data and frl_rx_valid, and the dp domain
+1,128, of which 128 drive dp_tx_data. The spare flops are on no tree.
 
 .. list-table::
    :header-rows: 1
@@ -617,48 +611,48 @@ The frl domain has 3,098 registers, of which 148 take frl_rx_data and frl_rx_val
      - fast, min to max (ps)
    * - full
      - frl_clk, every frl register
-     - 198.8 to 246.6
-     - 117.7 to 146.0
+     - 184.1 to 233.5
+     - 109.3 to 137.8
    * - full
      - frl_clk, FRL port registers
-     - 202.7 to 246.6
-     - 121.7 to 146.0
+     - 188.5 to 233.5
+     - 111.5 to 137.6
    * - full
      - dp_clk_full, every dp register
-     - 215.8 to 270.1
-     - 126.2 to 153.8
+     - 239.7 to 290.2
+     - 137.4 to 165.4
    * - full
      - dp_clk_full, DP port registers
-     - 215.8 to 263.8
-     - 127.5 to 153.7
+     - 240.4 to 287.7
+     - 138.1 to 163.4
    * - half
      - frl_clk, every frl register
-     - 198.8 to 246.6
-     - 117.7 to 146.0
+     - 184.1 to 233.5
+     - 109.3 to 137.8
    * - half
      - frl_clk, FRL port registers
-     - 202.7 to 246.6
-     - 121.7 to 146.0
+     - 188.5 to 233.5
+     - 111.5 to 137.6
    * - half
      - dp_clk_half, every dp register
-     - 202.8 to 256.6
-     - 119.4 to 146.7
+     - 229.3 to 279.4
+     - 131.9 to 159.8
    * - half
      - dp_clk_half, DP port registers
-     - 202.8 to 250.2
-     - 120.8 to 146.7
+     - 229.9 to 276.9
+     - 132.7 to 157.8
    * - shift
      - scan_clk, every frl register
-     - 156.9 to 197.4
-     - 92.2 to 116.1
+     - 142.8 to 185.0
+     - 84.0 to 108.2
    * - shift
      - scan_clk, every dp register
-     - 121.0 to 159.1
-     - 71.2 to 89.6
+     - 139.0 to 173.1
+     - 80.2 to 99.2
 
 frl_clk passes only the scan clock mux, so its figures are the same in full and half. The sign-off
 target script (scripts/clock_targets.tcl) measures with the constraints' BUFx4 driver on the clock
-pin, and reads 257.6 ps (frl_clk) and 296.9 ps (dp_clk) at the slow corner in full, against the limit
+pin, and reads 244.6 ps (frl_clk) and 316.3 ps (dp_clk) at the slow corner in full, against the limit
 of 350 ps. The table comes from
 
 .. code-block:: text
@@ -679,17 +673,17 @@ Power and IR drop
      - value
      - source
    * - power, workload at full rate
-     - 45.9 mW
-     - runs/signoff.csv (power_mw), record 08
+     - 45.6 mW
+     - runs/signoff.csv (power_mw), record 10
    * - of which the macros
      - 31.3 mW, 25.5 mW of it the specification's figures
-     - record 08
+     - record 10
    * - of which the spare cells
      - leakage only, 0.79 uW at TT
-     - record 08
+     - record 10
    * - static IR drop, worst rail
-     - 1.83% (12.8 mV), limit 3%
-     - record 08
+     - 1.49% (10.4 mV, VSS), limit 3%
+     - record 10
 
 Both are estimates. The SRAM macros have a typical-only Liberty, so their power and timing at every
 corner come from the typical view, and the IR drop takes the macros at the specification's figures

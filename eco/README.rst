@@ -3,8 +3,9 @@ Metal-only changes
 
 A metal-only change rewires spare and tie cells of a released base and keeps every cell, place and fill
 of it, so that only the metal and via masks that the change needs are made again. Each change has a
-folder here, named after the change. ``rev1`` is the rehearsal of release 1.2, and ``clk_switched`` is
-release 1.2.1, metal revision 1 of base 1.2. A folder holds:
+folder here, named after the change. ``rev1`` is the rehearsal, which runs on any base, and
+``clk_switched`` is release 1.2.1, metal revision 1 of base 1.2, which runs at commit 7a47531 (release 1.3
+has the same logic in its RTL). A folder holds:
 
 ``patch.tcl``
    The net edits, written with the commands below. It runs in the flow's session on the base's routed
@@ -78,7 +79,7 @@ A spare flop is never hung behind a clock gate, because its register would then 
 unrelated group's enable opens. Its extra load cannot be balanced by a metal change, so the domain's
 insertion delay and skew must be measured again.
 
-For example, release 1.2 reads metal revision 0, and the rehearsal ``rev1`` sets it to 1::
+For example, a base reads metal revision 0, and the rehearsal ``rev1`` sets it to 1::
 
    set_revision_bit 0 1
    route_on_layers M2 M3

@@ -33,6 +33,7 @@ record, run                            commit            stage        WNS (ps)  
 08_metal_base_release, SIGNOFF PASS    20309a5           sign-off     +57.6 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 09_clk_switched_release, record run    7df1840           sign-off     +57.5 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 09_clk_switched_release, release run   7a47531           sign-off     +57.5 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
+10_release_1_3, record run             94d30e3           sign-off     +102.2 sign-off     0       +11.1 sign-off      0         14    54,519, 54.7%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first gated layout of record 07 was built before commit 1d22bf4, at an ECO hold margin of 5 ps.
@@ -41,6 +42,8 @@ are the change's own sign-off.
 The record run of record 09 is release 1.2.1, metal revision 1 of base 1.2, judged by its own
 configuration; its 23 used spares are counted in the cells. Its release run passed 30 checks and
 failed the rtl check, which passed when run again alone on the same checkout (record 09).
+The record run of record 10 is release 1.3, a new base; its sign-off figures come from two runs with
+--record on one build (record 10).
 The first run of record 06 is the RTL of record 05 with the flow timing every mode; the router's
 count of that run was not kept. From record 06 on, the flow times every mode, and its worst setup
 at SS and hold at SS and FF are given for each mode. The hold figures at FF include the scan inputs, which the sign-off times in
@@ -58,6 +61,7 @@ record, run                          commit    full setup  half setup  shift    
 07_power_release, SIGNOFF PASS       1b9c29f   +91.4       +378.0      +378.0      +33.0       +10.2       +10.2
 08_metal_base_release, record run    f27fdcd   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
 08_metal_base_release, SIGNOFF PASS  20309a5   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
+10_release_1_3, record run           94d30e3   +102.2      +388.2      +388.2      +30.3       +11.1       +11.1
 ===================================  ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell

@@ -20,179 +20,139 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.2.1 is metal revision 1 of base 1.2: a rate-switch interrupt, FLAGS and IRQ_ENABLE bit 11
-(clk_switched), wired from 4 spare flops and 19 spare gates on metal alone, with the base layers of
-release 1.2 unchanged and REVISION reading 0x00001201 (record 09 in runs/). Its candidate is commit
-7a47531. Its record runs passed every check of its sign-off configuration. `make change_signoff
-CHANGE=clk_switched SIGNOFF_FLAGS="-j 12 --release"` from a clean checkout of 7a47531 with an empty
-HOME rebuilt the base from 20309a5 equal to its committed sums, passed all 29 own steps and 30 checks
-of the sign-off command, and failed its rtl check (174 minutes): under load the check read the RTL a
-second time by another path and left 628 registers without a partner. The rtl check run again alone
-on the same checkout passed (7 of 7 items), so release 1.2.1 is not yet signed off under the release
-bars, and its release run is to be repeated on an otherwise idle machine. Its net
-edits are eco/clk_switched/patch.tcl, its RTL and test edits are patches in the same folder that make
-applies to copies, and its sign-off configuration is signoff/rajang_pcon_clk_switched.toml with its
-own views in eco/clk_switched/views/ and its own rows in runs/signoff.csv. `make change_signoff
-CHANGE=clk_switched` builds the base from the release commit in eco/clk_switched/base_commit, holds it
-to that commit's sums, makes the change, runs the change's own scripts and then its sign-off. The
-change needs the masks of M1 to M3 and their vias, and of V3 and M4 for one net whose old wiring it
-removes; every layer from V4 up keeps the base's wiring (the frozen check).
+Release 1.3 is a new base layout (record 10 in runs/). Its RTL is that of release 1.2.1 with the
+rate-switch interrupt (FLAGS and IRQ_ENABLE bit 11, clk_switched) synthesized in the base instead of
+wired from spare cells, and with these faults mended:
 
-Release 1.2 is commit 20309a5, signed off (record 08), the base for metal-only changes: 37 clusters of
-spare cells, 555 cells in all, and a REVISION register (0x014) whose 8-bit metal revision is wired to
-pairs of tie cells. The metal-only change stage rebuilds the base from its release commit, holds it to
-the sums of its database, DEF and GDS that the release commits (runs/base_sums.txt), and routes only
-the edited nets while every other net and the clock trees stay as they are. From release 1.2.1 on, a
-net that only gains pins keeps its wires and gets a branch to the new pins; a net that loses a pin is
-routed again whole and named in the change's record. `make signoff SIGNOFF_FLAGS="-j 12 --release"`
-from a clean checkout of 20309a5, with an empty HOME, rebuilt the layout equal to the committed sums
-and ended with SIGNOFF PASS under the release bars (155 minutes). Release 1.2 still builds and signs
-off from this checkout with `make signoff`, since its RTL, testbench, scripts, views/ and record rows
-are unchanged.
+- invalid FRL characters at start positions and while the receiver searched were not counted;
+- STATUS.frl_locked and timing_match kept their old value while their domain was reset with its
+  clock stopped (or never started);
+- the first VSYNC line after a reset or a resync started a frame, and the partial frame was measured,
+  sent in the MSA and compared;
+- a cfg reset during a stream could send one LINE unit with G = 0;
+- crossing resets, which assert at any time and may reach the flops of one end at different edges,
+  were taken as data by logic that they do not clear: the FRL slot queue, the event links, the FRL
+  and DP overflow events, the configuration links' idle, abort and take, and the counter snapshots'
+  freeze.
 
-Release 1.1 is commit 1b9c29f (record 07) and release 1.0 is commit 52d5b94 (record 06). A
-checkout of either still builds and signs off that release with its own outline and flow, since
-every figure and script it needs is in it.
+REVISION reads 0x00001300. All 555 spare cells are unused, and runs/base_sums.txt holds this base for
+the next metal-only change. Its record runs passed every check of the sign-off command (record 10),
+and its release run from a clean checkout of the commit that holds the record follows.
 
-The flow builds the routed layout, its GDS and the hand-off views in about 20 minutes, and the own
+The clock mux target is missed. The requirement holds every pulse to half the faster tap's period
+(0.500 ns core, 0.800 ns dp), and `make mux_sdf` now checks exactly that and fails. The narrowest
+pulses on the release 1.3 layout are core 0.4986 ns at the mux output (high) and 0.4996 ns at the
+leaf (low), dp 0.7994 ns at the mux output (high) and 0.7971 ns at the leaf (high), all at SS; at FF
+core 0.4999 ns at the output and 0.4992 ns at the leaf, dp 0.7996 ns at the output and 0.7997 ns at
+the leaf. These are the narrowest of all pulses in 2,000 random switches a corner. About a third of
+all pulses fail, which is every pulse of one polarity at one of the two points, so the miss comes
+from the running clock and not from the switches: the cells of the mux and the tree have unequal
+rise and fall delays, which leave one phase of a 50% clock 0.1 to 2.9 ps short of half the period,
+and since the two phases add up to the period, no clock path with such cells meets the bound at
+both.
+
+Release 1.2.1 is commit 7a47531 (record 09), metal revision 1 of base 1.2. Its release run failed
+the sign-off's rtl check under load and was not repeated. Its change (eco/clk_switched, its sign-off
+configuration signoff/rajang_pcon_clk_switched.toml and its entries in tests/metal_tests.mk) runs at
+that commit, outside the build and CI of this checkout. Release 1.2 is commit 20309a5 (record 08),
+release 1.1 commit 1b9c29f (record 07) and release 1.0 commit 52d5b94 (record 06), each signed off,
+and a checkout of each builds and signs off that release.
+
+The flow builds the routed layout, its GDS and the hand-off views in about 15 minutes, and the own
 scripts of `make signoff` take about 30 more before the sign-off command's run. The block is one
-flat level, so the sign-off timing is the flat timing. The figures below are release 1.2.1's, on the
-changed layout; where release 1.2's differ, they follow in parentheses.
+flat level, so the sign-off timing is the flat timing.
 
-| target (specification) | measured, release 1.2.1 (release 1.2) | source | state |
+| target (specification) | measured, release 1.3 | source | state |
 |---|---|---|---|
-| power on the workload at full rate, at most 58 mW | 45.9 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power); 45.88 mW in 1.2 | sign-off power, record run of 1.2.1 (clean clone of 7df1840) | met |
-| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the change's checks in 16.9 s of the 40 s | sign-off bench on the changed RTL with the change's testbench, record run of 1.2.1 and release run of 7a47531 | met |
-| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +57.5 ps (full, SS; +57.6), +372.2 ps (half and shift); hold +8.1 ps (worst, FF), +26.7 ps (SS) | sign-off slack, record run of 1.2.1 | met |
-| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 257.6 ps, dp 296.9 ps (full, SS); dp 281.7 ps (half), as in 1.2 | scripts/clock_targets.tcl on the changed layout | met |
-| skew at most 80 ps per domain, and per scan domain in shift | at most 35.2 ps (core_clk and scan_core_clk), frl_clk 10.1 ps (10.4), dp_clk 10.7 ps; cfg_clk 5.8 ps at SS in full and half and as scan_cfg_clk in shift, 6.2 ps at FF (5.1), 671 sinks (667) | scripts/clock_targets.tcl on the changed layout | met |
-| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 225.07 x 140.67 um (1.600:1, 31,661 um2), core 220.75 x 136.35 um, as in release 1.1 | scripts/layout_targets.py, sign-off goals | met |
-| utilization 54%, spares counted | 54.4% of 30,100 um2 | scripts/layout_targets.py | met |
-| SLVT at most 32% of cells | 0.5% | scripts/layout_targets.py | met |
+| power on the workload at full rate, at most 58 mW | 45.6 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power) | sign-off power, record run | met |
+| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the interrupt's checks | sign-off bench, record run | met |
+| setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +102.2 ps (full, SS), +388.2 ps (half and shift); hold +11.1 ps (worst, FF), +30.3 ps (SS) | sign-off slack, record run | met |
+| insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 244.6 ps, dp 316.3 ps (full, SS); dp 304.3 ps (half) | scripts/clock_targets.tcl, own scripts on the record layout | met |
+| skew at most 80 ps per domain, and per scan domain in shift | core_clk 38.3 ps (SS), frl_clk 14.7 ps, dp_clk 7.4 ps, cfg_clk 6.2 ps (SS) and 5.5 ps (FF) with 685 sinks, the same in shift | scripts/clock_targets.tcl, own scripts on the record layout | met |
+| outline 1.6:1, long side east-west, die at most 33,600 um2 | die 225.07 x 140.67 um (1.600:1, 31,661 um2), core 220.75 x 136.35 um | scripts/layout_targets.py | met |
+| utilization 54%, spares counted | 54.7% of 30,100 um2 | scripts/layout_targets.py | met |
+| SLVT at most 32% of cells | 0.1% | scripts/layout_targets.py | met |
 | signals on M1 to M7 | nothing above M7 | sign-off routing | met |
 | pin sides and order | frl_rx west and dp_tx east in lane order, the rest north | scripts/layout_targets.py, doc/integration.rst | met |
-| static IR drop at most 3% per rail | 1.83% (12.8 mV), an estimate with the specification's macro power | sign-off ir, record run of 1.2.1 | met |
-| DRC with the kit's deck | 0 markers beyond the 31,825 (31,824) of rules that stock blocks break, in 69 of 345 windows, 8 of which hold new wiring; a second draw (seed 2) also 0, 6 windows on new wiring | sign-off drc, record run of 1.2.1 and a seed-2 run; scripts/change_windows.py | met |
-| testbench coverage 90% of lines and branches | 98.8% lines, 97.4% branches (98.6%, 97.3% in 1.2) | sign-off coverage on the changed RTL with the change's testbench | met |
-| mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30, 20 of 20, the same two survivors as release 1.2 | sign-off mutants on the changed RTL with the change's testbench | met, two survivors |
-| timing models of each mode and corner within 5 ps of flat timing at every port | worst 1.84 ps (shift, SS, scan_in[5]); 1.83 ps in 1.2 | make abstract_check on the changed layout and its views | met |
-| clock mux pulses at least half the faster tap's period (less 10 ps) | core 0.4971 ns, dp 0.7973 ns (narrowest over SS and FF), as in 1.2 | make mux_sdf on the changed layout | met |
-| spare cells, about 1% of the placed cells, a cluster of each kind within about 20 um of every register | 532 of 555 still spares (1.00% of placed cells), 23 used by release 1.2.1; in 1.2 every register within 19.9 um of each kind, after 1.2.1 473 to 986 of the register block's 1,237 registers are beyond 20.9 um of a NAND2, NOR2, inverter, AOI21, OAI21 or flop (record 09) | scripts/layout_targets.py, make spare_reach CHANGE=clk_switched | met for 1.2; reach reduced by the change, as expected |
-| REVISION reads the base and metal revision | 0x00001201 on the changed RTL and routed netlist (0x00001200 in 1.2) | tests/regs with regs_test.patch, make gate_revision METAL_REVISION=1 | met |
-| metal-only change: cells added, removed, moved, resized; nets rerouted; masks | 0 added, 0 moved, 0 resized, 1 removed (the revision bit's low tie, left unconnected); 45 nets routed, 15 of them keeping their wires; masks M1, V1, M2, V2, M3, V3, M4 | sign-off frozen, splice/change.txt | met |
+| static IR drop at most 3% per rail | 1.49% (10.4 mV, VSS), an estimate with the specification's macro power | sign-off ir, record run | met |
+| DRC with the kit's deck | 0 markers beyond the 31,544 of 16 rules that stock blocks break, in 69 of 345 windows | sign-off drc, record run | met |
+| testbench coverage 90% of lines and branches | 98.7% lines, 97.1% branches | sign-off coverage, record run | met |
+| mutants, 26 of 30 and 14 of 20 in control logic | 29 of 30 (one more proved equivalent), 20 of 20 | sign-off mutants, record run | met, one survivor |
+| timing models of each mode and corner within 5 ps of flat timing at every port | worst 3.02 ps (shift, SS, scan_in[0]) | make abstract_check | met |
+| clock mux pulses at least half the faster tap's period | narrowest core 0.4986 ns, dp 0.7971 ns (SS); 0.4992 and 0.7996 ns (FF), see above | make mux_sdf | missed |
+| spare cells, about 1% of the placed cells, a cluster of each kind within about 20 um of every register | 555 (1.02% of 54,519 placed cells), every register within 19.8 um of a spare of each kind, each dp, core, frl and cfg cluster within its leaf reach | scripts/layout_targets.py, make spare_reach | met |
+| REVISION reads the base and metal revision | 0x00001300 on the RTL and the routed netlist | tests/regs, make gate_revision | met |
 
-The placed layout has 53,350 cells with the spares and 52,795 without them (scripts/cell_kinds.py),
-against 53,418 in release 1.1.
+The record run is record 10's: two sign-off runs with --record on the build of commit 94d30e3, one for
+the layout, timing, power and decks and one for the bench, coverage and mutants, and the own scripts
+of `make signoff` on the same build, which all passed but the clock mux check. The placed layout has
+54,519 cells with the spares and 53,964 without them (scripts/layout_targets.py).
 
 power_mw is the sign-off command's figure for the final netlist with its parasitics on the
 workload run at full rate and the typical corner. It holds the cells' Liberty power, the macros'
 Liberty power (all of it on their clock pins) and the specification's macro power, which the limits
 add to each macro instance (5.0 mW a line buffer bank, 2.0 mW a codeword buffer, 1.5 mW the SDP
-ring, 25.5 mW in all). That added share does not follow the clock and cannot be gated. Records 07
-and 08 split the figure by kind of cell (scripts/power_by_kind.py). Power and IR drop
-are estimates, because the macros' Liberty is typical only.
+ring, 25.5 mW in all). That added share does not follow the clock and cannot be gated. Power and IR
+drop are estimates, because the macros' Liberty is typical only.
 
-Closed at release 1.2.1: the interrupt on metal alone with its RTL, test and specification, the
-stage that keeps the wiring of nets that only gain pins (make rehearsal passed again with it), the
-change's own views and record rows, spares that count only while unused, every target of release 1.2
-measured again on the changed layout, and the analysis of release 1.2's setup margin. Open: the
-release run of release 1.2.1 under the release bars (its rtl check, above), and what the list below
-gives. Closed at release 1.2: the spare cells and their reach, the REVISION register, the crossing
-reset test and its two fixes, the metal-only change stage with the base sums, and its release run.
+Closed at release 1.3: the five faults and their tests, the same kind of fault in the other crossings
+and links with window tests for each, the crossing waiver's to-lists, the clock mux check at the
+requirement's bound, and the documents' eight open behaviours. Open: the clock mux target (above)
+and what the list below gives.
 
 ## Known weaknesses
 
-- Two mutants of the "all" draw survive the testbench, the same two kinds as in release 1.0. One
-  leaves out the reset of a dp lane scrambler, seen only in the logic of u_encoder.dp_underflow: the
-  encoder sends zeros while unlocked after a dp reset, and the event logic that would carry the flag
-  to FLAGS is held in reset by the same reset, so no run shows it at the ports. The other stops a
-  deframer staging entry taking a second word: islands are stored eight words at a time from a
-  multiple of eight, so a second word never lands on that entry. The testbench is held as released,
-  so both stay listed.
+- The clock mux target is missed, as given under Status.
+- One mutant of the "all" draw survives the testbench, the same kind as in every release since 1.0:
+  it leaves out the reset of a dp lane scrambler, seen only in the logic of u_encoder.dp_underflow.
+  The encoder sends zeros while unlocked after a dp reset, and the event logic that would carry the
+  flag to FLAGS is held in reset by the same reset, so no run shows it at the ports. The testbench is
+  held as released, so it stays listed.
+- The sign-off's bench is the released testbench with the interrupt's checks applied from
+  tests/interrupt/tb.patch (make bench_design), since the released testbench alone takes FLAGS bit
+  11 for an unexpected flag.
 - eqcheck gives no answer on the synthesized netlist against the RTL since synthesis infers clock
   gates (make equiv_rtl, "no relation between the registers was found"), although small designs
   with the same kinds of gates pass. make equiv therefore proves the placed netlist against the
   synthesized one, and the RTL against the final netlist rests on the sign-off command's rtl and
   equiv checks. The rtl check leaves a few compare points to 20,000 random cycles, and their count
-  varies between runs of one layout: 18 of 45,331 in the release run of release 1.1 and 8 of 45,259
-  in a repeat of that run from a clean checkout of commit 5faadf7. The rehearsal's rtl check on the
-  layout of release 1.2 and the release run of release 1.2 gave 18 of 45,331 each.
-- Synthesis cannot keep its inferred gates apart from the gates of the RTL, so 168 of its 255 gates
-  stand behind an RTL gate, and those registers see two gate delays in their clock path.
+  varies between runs of one layout.
+- Synthesis cannot keep its inferred gates apart from the gates of the RTL, so most of its gates stand
+  behind an RTL gate, and those registers see two gate delays in their clock path. The encoder's
+  assembly entries get no inferred gate, since theirs was the deepest dp_clk branch.
 - Several RTL gates open on a condition wider than their group's exact load, where the exact one is
   too deep for a gate's enable: the RS decoder's beat, hold bank and read-out queue, the packer's
   repacker (open for the whole of each line) and line header, and the encoder's assembly entries.
   The registers' own enables still decide, so they save less than they could. The prefetch queue's
   head word loads on the packer's pop, which is too late for a gate, and is left to synthesis.
-- The solver stages, the search results and the read-out's words in flight of the RS decoder loaded
-  every cycle in release 1.0 and are now clocked only in their stage's valid cycles, so their
-  contents differ from release 1.0 in cycles where nothing reads them.
-- The router counts 20 V1 cut spacing markers, pairs of supply cuts beside the flops with an
+- The router counts V1 cut spacing markers, pairs of supply cuts beside the flops with an
   asynchronous set or reset, by the stricter V1 rule that the flow adds. The sign-off routing check
   counts none, and the DRC deck's V1.S.4 is among the rules that stock blocks break.
-- Each crossing and register link is reset from both of its domains' pins. A bounded model check
-  of the FIFO crossings (scratch harness, not part of the repository) passed 54 to 55 steps for
-  safety and 50 to 51 for liveness with free clocks and pins; it is not a proof, and the links were
-  not modelled. The directed run reset_bounce passes, but it passed on the earlier handshake too,
-  whose double-reset fault only that model check showed, so the run alone would not catch a
-  regression of this kind.
-- A crossing reset asserts at once, while the logic that only its domain's own reset clears keeps
-  running. Release 1.1 listed this from reading the RTL. The directed test of release 1.2
-  (tests/xreset, `make xreset` on the RTL and `make xreset_gate` on the routed netlist) pulses each
-  domain's reset pin alone at the phases that matter and showed two faults, both fixed in the RTL
-  of release 1.2: the FRL slot queue took the head entry at the core edge where the crossing reset
-  cleared the pointers, and a cfg reset falling in the last frl_clk period before an event lost
-  that event's flag. Three cases remain untested and were judged harmless from the RTL: a
-  configuration link can still take the snapshot in flight at the first edge of its reset, a status
-  snapshot can copy one completed round, and the FRL overflow flag at the first frl edge of a core
-  reset is computed from the old fill level, which matters only while the crossing already
-  overflows. The test reached slot queue levels 0 to 5 at the reset, not the highest level, 6.
-- The clock mux check with the layout's delays allows 10 ps below half the faster tap's period,
-  because the buffers' rise and fall delays already give about 2.5 ps of duty-cycle distortion on a
-  steady clock. Pulses narrower than a cell's delay are filtered by the simulator.
-- The placed cell count is 52,795 without the spares (53,350 with them), above the plan's 50,000,
+- The window tests of the crossing resets (tests/frl_fifo_reset, dp_fifo_reset, event_sync,
+  cfg_xfer_reset, snapshot_reset) emulate a reset that reaches the flops of one end at two edges by
+  setting some flops to their reset values after the first edge. They split one end at a time over
+  two edges, model no metastable capture and no delay of the data paths, and run at unit level only.
+  A bounded model check of the FIFO crossings from release 1.0 (not part of the repository) was not
+  repeated on this RTL.
+- An event that arrives while the flip of an earlier event of its line is on its way now shares that
+  flip, so events of one kind closer together than the round trip may set the flag only once, as the
+  interface allows. A flip that a crossing reset clears is sent again, so a flag may also be set
+  once more after the reset for an event that the register side had already seen.
+- A configuration link can still take the snapshot in flight at the first edge of its reset, and the
+  FRL slot queue can hand the RS decoder one beat from before the reset at the first core edge of it
+  (both allowed by the specification).
+- The placed cell count is 53,964 without the spares (54,519 with them), above the plan's 50,000,
   mostly because the deframer, the FRL receive and the crossings came out of synthesis above their
   estimates.
-- Full-rate setup at SS is +57.5 ps in release 1.2.1 (+57.6 ps in 1.2), against +91.4 ps in release
-  1.1. Record 09 traces the loss: a hold pad that the clock tree stage put on the line buffer's
-  write-word select (first_address[0], about 500 mux selects) left every bank input at +0.25 ps, so
-  the route stage's repair resized the whole design and gave the allocator's SLVT cells away, and the
-  allocator's two registers now part higher in the clock tree. The fix for the next base (a write-word
-  select register for each bank, and every bank input held to the route margin at the clock tree
-  stage) was not built, because a metal-only change cannot take it.
-- The metal-only change stage keeps the wiring of a net that only gains pins, but routes a net that
-  loses a pin again whole. In release 1.2.1 that is seven nets: the four clusters' low ties, the net of
-  metal revision bit 0, and u_regs/_2339_ and u_regs/_3366_, whose only loads moved to spare gates.
-  u_regs/_2339_ ran on M4 in the base, so the change needs the V3 and M4 masks for its removal. The
-  paths through all seven were timed again at SS and FF in every mode (make metal_paths, record 09).
-  The stage reads the changed layout back from DEF, so properties of the database, such as the spare
-  count that the flow's stages check, are not carried into it (the spare check takes the count from
-  the base's DEF), and with BASE_COMMIT the stage's own scripts and constraints come from the current
-  checkout, not from the release.
-- The four spare flops that release 1.2.1 uses (flags_q[11], irq_enable_q[11] and half_levels_q) are
-  off the scan chains, as every spare flop is, so their registers have no scan test.
-- After release 1.2.1, 473 to 986 of the register block's 1,237 registers lie beyond 20.9 um of a
-  spare NAND2, NOR2, inverter, AOI21, OAI21 or plain flop, since the change used the nearest clusters;
-  the next cluster out (spare_4_3, spare_5_3, spare_6_4) is 27 to 49 um away. make spare_reach prints
-  the reach that is left for a change's layout instead of holding it to the base's bound.
 - Release 1.1's GDS carries the writer's time stamps, so a base rebuilt from it cannot be held to
-  sums. Metal-only changes start from release 1.2.
-- The leaf reach of spare_3_0, in the channel between banks 0 and 1 where every register is gated,
-  takes 34.7 of the 44.8 ps that core_clk has under its skew limit, so a change that hangs all three
-  of its flops on one leaf leaves about 10 ps of skew margin.
-- In the record run, reset_bounce on the routed netlist (make gate_bench) was stopped by its 900 s
-  limit after 26 of its 29 points had passed, with the other lanes of make signoff beside it. The
-  limit is now 1,800 s, and gate_bench passed in 1,273 s in the release run.
-- Shifting the rate_switch run's wrong-order switch by 0 to 400 ns makes the released bench fail at 6
-  of 16 offsets, on the RTL of release 1.2 too: the DP receiver model reports lines that differ from
-  the ones sent. Either the design or the monitor mishandles the abort after an FRL overflow at those
-  phases. It is not fixed, and the run keeps its released timing (record 09).
-- No mutant of the sign-off's draw lands on release 1.2.1's new RTL lines; 21 hand-made mutants of
-  those lines, run in the simulator and not kept in the repository, were all caught by the patched
-  bench (record 09).
-- The release run of release 1.2.1 failed the sign-off's rtl check, which under load read the RTL a
-  second time by another path and found 628 registers without a partner; run again alone on the same
-  checkout the check passed. The whole release run has not been repeated.
+  sums. Metal-only changes start from release 1.2 or 1.3.
+- The metal-only change stage reads the changed layout back from DEF, so properties of the database
+  are not carried into it, and with BASE_COMMIT its own scripts and constraints come from the current
+  checkout, not from the release.
+- Shifting the rate_switch run's wrong-order switch by 0 to 400 ns made the released bench fail at 6
+  of 16 offsets on the RTL of releases 1.2 and 1.2.1: the DP receiver model reports lines that differ
+  from the ones sent. Either the design or the monitor mishandles the abort after an FRL overflow at
+  those phases. It is not fixed and was not repeated on this RTL.
 - The DRC runs on a fifth of the die's 10 um windows.
 
 ## Building and testing
@@ -205,8 +165,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, every unit test, release 1.2.1's patched bench and register
-test on its RTL and their failing cases on the base RTL, the sign-off command's lock, design,
+It runs the reference model's self-test, every unit test, the testbench with the interrupt's checks
+on the RTL and its failing case on the RTL of release 1.2, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the flow through placement, the floorplan check and its failing
 case, the equivalence check of the placed netlist against the synthesized one and its failing case, and the sign-off
 command's early check of the placed design in all three modes. Single steps:
@@ -235,7 +195,8 @@ command's early check of the placed design in all three modes. Single steps:
 | `make metal_change CHANGE=NAME [BASE_COMMIT=SHA]`, `make metal_targets CHANGE=NAME` | a metal-only change of eco/NAME on the released base, to GDS and views in build/metal_NAME; its clock targets |
 | `make rehearsal` | metal revision 1 on a scratch copy of the layout, with its clock targets, its REVISION read and its sign-off (frozen, equiv, rtl, routing, slack, clocks) |
 | `make signoff` | the layout to GDS and the views, the base sums, every own script in four lanes side by side, then the whole sign-off run |
-| `make change_signoff CHANGE=clk_switched` | release 1.2.1 from the base of its release commit: the base rebuilt and held to its sums, the change, its own scripts on the changed layout in four lanes, then its sign-off run (scripts/change_signoff.sh) |
+| `make change_signoff CHANGE=NAME` | a metal-only change from the base of its release commit: the base rebuilt and held to its sums, the change, its own scripts on the changed layout in four lanes, then its sign-off run (scripts/change_signoff.sh); for clk_switched, at commit 7a47531 |
+| `make bench_design`, `make interrupt_bench`, `make interrupt_bench_case` | the testbench with the interrupt's checks (tests/interrupt/tb.patch on a copy) and the design description that names it for the sign-off; all its runs on the RTL; the same on the RTL of release 1.2, which must fail at each interrupt and REVISION check |
 | `make metal_bench`, `make metal_unit`, `make metal_bench_case`, `make metal_unit_case` (with CHANGE=NAME) | a change's patched bench and register test on its RTL; the same on the base RTL, where every new check must fail |
 | `make metal_paths CHANGE=NAME`, `make metal_release_views CHANGE=NAME` | the worst setup and hold path through every edited net in each mode at SS and FF; the change's LEF and timing models copied to eco/NAME/views |
 | `make spare_use_case` | each spare script on a copy with one spare put to use that no list names, which must fail, and with the list |
