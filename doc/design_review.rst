@@ -263,8 +263,10 @@ describes the fix.
      - Make patches a copy of the testbench too, and the change's design description points at it.
        The interrupt's checks go into the existing rate_switch, half and resets runs within 40 s, and
        the testbench in the repository stays equal to the locked one.
-     - the change's bench, coverage and mutants checks under the release bars with
-       eco/clk_switched/tb.patch, make metal_bench and metal_unit with their _case targets in CI
+     - at commit 7a47531, the change's bench, coverage and mutants checks with
+       eco/clk_switched/tb.patch, and make metal_bench and metal_unit with their _case targets in its
+       CI; from release 1.3, the sign-off's bench, coverage and mutants through make bench_design
+       (tests/interrupt/tb.patch), and make interrupt_bench and interrupt_bench_case in CI
    * - MC4
      - The base's configuration holds views/ to release 1.2's build, while the new write-data and
        decode loads move the cfg input tables of release 1.2.1's Liberty beyond the rebuilt

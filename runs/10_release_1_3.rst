@@ -181,8 +181,15 @@ REVISION                                   0x00001201             0x00001300
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_FLAGS="-j 12 --release"`` from a clean checkout of the commit
-that holds this record, with an empty HOME, follows.
+``make signoff SIGNOFF_FLAGS="-j 12 --release"`` from a clean checkout of commit cc108df, which holds
+this record, with an empty HOME and nothing else running, took 83 minutes. The layout was rebuilt equal
+to runs/base_sums.txt (base_check), 27 of the 28 own steps passed, mux_sdf failed with the figures
+above, and the sign-off command ended::
+
+   figures: bench_frl_gbps=48 synth_cells=47535 power_mw=45.621 setup_slack_ns=0.10215 hold_slack_ns=0.011059
+   SIGNOFF PASS rajang_pcon: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.3 is commit cc108df.
 
 Not checked
 -----------

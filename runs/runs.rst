@@ -34,6 +34,7 @@ record, run                            commit            stage        WNS (ps)  
 09_clk_switched_release, record run    7df1840           sign-off     +57.5 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 09_clk_switched_release, release run   7a47531           sign-off     +57.5 sign-off      0       +8.1 sign-off       0         13    53,350, 54.4%
 10_release_1_3, record run             94d30e3           sign-off     +102.2 sign-off     0       +11.1 sign-off      0         14    54,519, 54.7%
+10_release_1_3, SIGNOFF PASS           cc108df           sign-off     +102.2 sign-off     0       +11.1 sign-off      0         14    54,519, 54.7%
 =====================================  ================  ===========  ==================  ======  ==================  ========  ====  ====================
 
 The first gated layout of record 07 was built before commit 1d22bf4, at an ECO hold margin of 5 ps.
@@ -62,6 +63,7 @@ record, run                          commit    full setup  half setup  shift    
 08_metal_base_release, record run    f27fdcd   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
 08_metal_base_release, SIGNOFF PASS  20309a5   +57.6       +372.2      +372.2      +26.7       +8.1        +8.1
 10_release_1_3, record run           94d30e3   +102.2      +388.2      +388.2      +30.3       +11.1       +11.1
+10_release_1_3, SIGNOFF PASS         cc108df   +102.2      +388.2      +388.2      +30.3       +11.1       +11.1
 ===================================  ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the GDS rows the WNS and hold figures are "flow / sign-off". Global routing left 13 to 17 gcell

@@ -36,8 +36,10 @@ wired from spare cells, and with these faults mended:
   freeze.
 
 REVISION reads 0x00001300. All 555 spare cells are unused, and runs/base_sums.txt holds this base for
-the next metal-only change. Its record runs passed every check of the sign-off command (record 10),
-and its release run from a clean checkout of the commit that holds the record follows.
+the next metal-only change. Release 1.3 is commit cc108df, signed off: `make signoff
+SIGNOFF_FLAGS="-j 12 --release"` from a clean checkout of cc108df with an empty HOME rebuilt the layout
+equal to its committed sums and ended with SIGNOFF PASS under the release bars (30 checks passed, 83
+minutes). Of the 28 own steps of that run, 27 passed and mux_sdf failed, the clock mux target below.
 
 The clock mux target is missed. The requirement holds every pulse to half the faster tap's period
 (0.500 ns core, 0.800 ns dp), and `make mux_sdf` now checks exactly that and fails. The narrowest
@@ -65,7 +67,7 @@ flat level, so the sign-off timing is the flat timing.
 | target (specification) | measured, release 1.3 | source | state |
 |---|---|---|---|
 | power on the workload at full rate, at most 58 mW | 45.6 mW, of which 31.3 mW macros (25.5 mW of them the specification's macro power) | sign-off power, record run | met |
-| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the interrupt's checks | sign-off bench, record run | met |
+| FRL throughput at full rate, at least 48.0 Gbps | 48.0 Gbps, the bench's twelve runs with the interrupt's checks | sign-off bench, record run and release run of cc108df | met |
 | setup and hold, full, half and shift, SS/TT/FF with 5% OCV | setup +102.2 ps (full, SS), +388.2 ps (half and shift); hold +11.1 ps (worst, FF), +30.3 ps (SS) | sign-off slack, record run | met |
 | insertion delay of frl_clk and dp_clk at most 350 ps, mux included | frl 244.6 ps, dp 316.3 ps (full, SS); dp 304.3 ps (half) | scripts/clock_targets.tcl, own scripts on the record layout | met |
 | skew at most 80 ps per domain, and per scan domain in shift | core_clk 38.3 ps (SS), frl_clk 14.7 ps, dp_clk 7.4 ps, cfg_clk 6.2 ps (SS) and 5.5 ps (FF) with 685 sinks, the same in shift | scripts/clock_targets.tcl, own scripts on the record layout | met |
@@ -85,7 +87,8 @@ flat level, so the sign-off timing is the flat timing.
 
 The record run is record 10's: two sign-off runs with --record on the build of commit 94d30e3, one for
 the layout, timing, power and decks and one for the bench, coverage and mutants, and the own scripts
-of `make signoff` on the same build, which all passed but the clock mux check. The placed layout has
+of `make signoff` on the same build, which all passed but the clock mux check. The release run of
+cc108df measured the same figures. The placed layout has
 54,519 cells with the spares and 53,964 without them (scripts/layout_targets.py).
 
 power_mw is the sign-off command's figure for the final netlist with its parasitics on the
@@ -95,7 +98,7 @@ add to each macro instance (5.0 mW a line buffer bank, 2.0 mW a codeword buffer,
 ring, 25.5 mW in all). That added share does not follow the clock and cannot be gated. Power and IR
 drop are estimates, because the macros' Liberty is typical only.
 
-Closed at release 1.3: the five faults and their tests, the same kind of fault in the other crossings
+Closed at release 1.3: its release run (SIGNOFF PASS), the five faults and their tests, the same kind of fault in the other crossings
 and links with window tests for each, the crossing waiver's to-lists, the clock mux check at the
 requirement's bound, and the documents' eight open behaviours. Open: the clock mux target (above)
 and what the list below gives.
